@@ -14,6 +14,8 @@ set strap_pitch 5.4
 
 # Placement
 set place_density 0.62
+# Free sites kept to the right of every cell by placement and legalization, for pin access on M2
+set cell_padding 0
 set routability_driven 1
 set scan_enable_port scan_en
 

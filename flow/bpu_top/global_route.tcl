@@ -28,6 +28,10 @@ report_clock_groups $partition_views
 balance_clock_tree $partition_views 3
 report_clock_groups $partition_views
 
+# Repair slew to 290 ps against the limit of 320 ps, since the partitions' outputs drive long wires whose extracted
+# slew came out 15 ps over the global route's estimate (335.4 ps at tag_e2[14] in the first route)
+set_max_transition 290 [current_design]
+
 # Drop the balancing routes' parasitics, which the buffers inserted since have made stale, before the stage routes
 # every net again
 estimate_parasitics -placement

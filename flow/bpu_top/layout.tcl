@@ -22,6 +22,10 @@ set routability_driven 0
 set register_reach 30.0
 set ahb_fill 0.5
 
+# Timing repair: hold in a partition reads a few ps worse in the flat netlist than through its view, and the first
+# route missed hold at FF by 1.2 ps with a 15 ps margin
+set hold_margin 25
+
 # Plan the partitions from their outlines and the core: the banks in one row along the north edge, west to east,
 # with the eastern two mirrored, and the index unit centred under the bank row at most a channel below it.
 # Returns each instance's lower-left corner in um and its orientation.

@@ -19,6 +19,7 @@ proc open_stage {odb} {
   read_sdc $::env(SDC_FILE)
   source $::env(SET_RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
+  pad_cells
   puts "Opened $level_dir/$odb"
 }
 
@@ -43,7 +44,15 @@ proc open_corner_stage {odb {tree_built 1}} {
   # Estimate clock wires on M5, which the tree is routed on, rather than the platform's average of the layers
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
+  pad_cells
   puts "Opened $level_dir/$odb at the slow and fast corners"
+}
+
+# Keep the level's free sites beside each cell in every placement and legalization of the session
+proc pad_cells {} {
+  if {$::cell_padding > 0} {
+    set_placement_padding -global -right $::cell_padding
+  }
 }
 
 # Write the database and say so
