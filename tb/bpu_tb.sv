@@ -1130,13 +1130,102 @@ module bpu_tb;
     $display("correction: %0d cases run", cases);
   endtask
 
+  // Drops: block one half of every table for a given number of cycles in a row behind three queued updates
+  task automatic blocked_run(input int phase, input int trial, input int run);
+    localparam int QUEUED = 3;
+    localparam int LEAD = 200;
+    logic [8:0]   epoch;
+    logic [127:0] stall_rows;
+    logic [127:0] record_rows [QUEUED + 1];
+    logic [2:0]   slot [QUEUED + 1];
+    logic         taken [QUEUED + 1];
+    logic [6:0]   word;
+    logic [31:0]  start_trained;
+    logic [31:0]  start_dropped;
+    int discards;
+    int half;
+
+    // Draw four records in the blocked half of every table, the first to head the queues
+    epoch = 9'h1C0 + 9'(trial);
+    for (int t = 0; t < TABLES; t++) begin
+      half = (t + phase) % 2;
+      stall_rows[8*t +: 8] = {7'd0, 1'(half)};
+      for (int r = 0; r <= QUEUED; r++) begin
+        word = 7'(1 + 30 * r + int'($urandom_range(29, 0)));
+        record_rows[r][8*t +: 8] = {word, 1'(half)};
+      end
+    end
+    for (int r = 0; r <= QUEUED; r++) begin
+      push_record({epoch, 7'(r)}, record_rows[r]);
+      slot[r] = 3'($urandom);
+      taken[r] = 1'($urandom);
+    end
+    wait_queues();
+    wait_cycles(10);
+    read_counts(start_trained, start_dropped);
+
+    // Queue the updates behind the stall lookups, free the head with a lookup of its row, then block the rest.
+    // The head is freed after LEAD stall lookups, well short of the limit, so the counted run starts from zero.
+    discards = run - (BLOCKED_LIMIT - 1);
+    discards = (discards < 0) ? 0 : ((discards > QUEUED) ? QUEUED : discards);
+    $display("drops: half (t + %0d) mod 2 of table t blocked %0d cycles in a row, %0d of %0d updates to discard",
+             phase, run, discards, QUEUED);
+    for (int k = 0; k < LEAD; k++) begin
+      push_lookup({epoch, 7'd127}, 48'h0, history_for_rows(stall_rows, 48'h0));
+    end
+    push_lookup({epoch, 7'd126}, 48'h0, history_for_rows(record_rows[0], 48'h0));
+    for (int k = 0; k < run; k++) begin
+      push_lookup({epoch, 7'd127}, 48'h0, history_for_rows(stall_rows, 48'h0));
+    end
+    retire_queue.push_back(empty_retire());
+    retire_queue.push_back(empty_retire());
+    for (int r = 0; r <= QUEUED; r++) begin
+      retire_one({epoch, 7'(r)}, slot[r], taken[r], wrong_sum(taken[r]));
+      retire_queue.push_back(empty_retire());
+    end
+
+    // Apply every update but the discarded ones, which are the oldest behind the head
+    for (int r = 0; r <= QUEUED; r++) begin
+      if (r == 0 || r > discards) begin
+        train_image(record_rows[r], slot[r], taken[r]);
+      end
+    end
+    drain();
+    check_counts(longint'(start_trained) + QUEUED + 1, longint'(start_dropped) + TABLES * discards,
+                 $sformatf("%0d blocked cycles", run));
+    for (int r = 0; r <= QUEUED; r++) begin
+      check_image_rows(record_rows[r], {epoch, 7'(120 + r)});
+    end
+    wait_queues();
+    wait_cycles(10);
+  endtask
+
+  // Drops: the discard starts in exactly the 256th blocked cycle in a row
+  task automatic blocked_limit();
+    int runs [4] = '{BLOCKED_LIMIT - 1, BLOCKED_LIMIT, BLOCKED_LIMIT + 2, BLOCKED_LIMIT + 5};
+    int trial;
+    trial = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      foreach (runs[k]) begin
+        blocked_run(phase, trial++, runs[k]);
+      end
+    end
+  endtask
+
   // Test: drops
   task automatic test_drops();
     logic [31:0] trained;
     logic [31:0] dropped;
+    logic [31:0] start_trained;
+    logic [31:0] start_dropped;
+    longint start_offered;
     logic [127:0] rows;
     retire_item_t item;
+    blocked_limit();
+
     $display("drops: four mispredicted retires a cycle fill the retire buffer");
+    read_counts(start_trained, start_dropped);
+    start_offered = offered;
     preload_balanced(9'h030);
     retire_mode = RETIRE_SNAPSHOT;
     snapshot_low = 0;
@@ -1147,11 +1236,13 @@ module bpu_tb;
     drain();
     wait_cycles(COPY_WAIT);
     read_counts(trained, dropped);
-    $display("  offered %0d, TRAINED %0d, DROPPED %0d", offered, trained, dropped);
-    if (longint'(trained) + longint'(dropped) != offered) begin
-      fail($sformatf("TRAINED + DROPPED is %0d, offered %0d", trained + dropped, offered));
+    $display("  offered %0d, TRAINED %0d, DROPPED %0d", offered - start_offered, trained - start_trained,
+             dropped - start_dropped);
+    if (longint'(trained - start_trained) + longint'(dropped - start_dropped) != offered - start_offered) begin
+      fail($sformatf("TRAINED + DROPPED rose by %0d, offered %0d",
+                     (trained - start_trained) + (dropped - start_dropped), offered - start_offered));
     end
-    if (dropped == 0) begin
+    if (dropped == start_dropped) begin
       fail("a full retire buffer dropped nothing");
     end
 
@@ -2027,6 +2118,82 @@ module bpu_tb;
     wait_cycles(10);
   endtask
 
+  // Fill the queues of one half per table with updates to distinct rows, then look up one queued row at a time
+  task automatic distinct_queue_phase(input int phase, input int depth);
+    logic [8:0]   epoch;
+    logic [6:0]   words [TABLES][128];
+    logic [127:0] record_rows [128];
+    logic [127:0] stall_rows;
+    logic [6:0]   swap;
+    int queued [$];
+    int serial;
+    int half;
+    int other;
+    int position;
+
+    // Draw distinct words per table, word 0 for the port-holding lookups
+    epoch = 9'h0D4 + 9'(phase);
+    for (int t = 0; t < TABLES; t++) begin
+      for (int w = 0; w < 128; w++) begin
+        words[t][w] = 7'(w);
+      end
+      for (int w = 127; w > 1; w--) begin
+        other = int'($urandom_range(w, 1));
+        swap = words[t][w];
+        words[t][w] = words[t][other];
+        words[t][other] = swap;
+      end
+    end
+    for (int t = 0; t < TABLES; t++) begin
+      half = (t + phase) % 2;
+      stall_rows[8*t +: 8] = {7'd0, 1'(half)};
+      for (int r = 0; r < depth; r++) begin
+        record_rows[r][8*t +: 8] = {words[t][1 + r], 1'(half)};
+      end
+    end
+    $display("queues: phase %0d, %0d updates to distinct rows queued in half (t + %0d) mod 2 of table t", phase,
+             depth, phase % 2);
+    for (int r = 0; r < depth; r++) begin
+      push_record({epoch, 7'(r)}, record_rows[r]);
+    end
+    wait_queues();
+    image_tracking = 1'b1;
+    hold_read_ports(stall_rows);
+    serial = 0;
+
+    // Take each position as the only match, first with no entry above it, then with one
+    for (int round = 0; round < 2; round++) begin
+      for (int r = 0; r < depth; r++) begin
+        retire_record(epoch, r);
+        retire_queue.push_back(empty_retire());
+        queued.push_back(r);
+      end
+      wait_queues();
+      wait_cycles(20);
+      if (round == 0) begin
+        $display("  lookups of the newest entry, from position %0d down to 0", depth - 1);
+      end else begin
+        $display("  lookups of the entry below the newest, from position %0d down to 0", depth - 2);
+      end
+      while (queued.size() > 0) begin
+        position = (round == 0 || queued.size() == 1) ? queued.size() - 1 : queued.size() - 2;
+        lookup_rows(record_rows[queued[position]], serial++);
+        queued.delete(position);
+        wait_queues();
+        wait_cycles(int'($urandom_range(2, 1)));
+      end
+      wait_cycles(10);
+    end
+
+    // Drain and read every touched row
+    finish_queue_phase(phase);
+    for (int r = 0; r < depth; r++) begin
+      check_image_rows(record_rows[r], {9'h0F4 + 9'(phase), 7'(100 + r % 27)});
+    end
+    wait_queues();
+    wait_cycles(10);
+  endtask
+
   task automatic test_queues();
     int depth;
     read_case_depth(depth);
@@ -2038,6 +2205,8 @@ module bpu_tb;
     for (int phase = 0; phase < 4; phase++) begin
       full_queue_phase(phase, depth, depth - phase / 2);
     end
+    distinct_queue_phase(0, depth);
+    distinct_queue_phase(1, depth);
   endtask
 
   // Loops: a loop that starts behind queued updates to other rows

@@ -79,4 +79,4 @@ Results go to `build/`, which is not committed.
 - The top's second route used bank views from the bank's global-routed database, written by a scratch copy of `views.tcl`, so `make` does not rebuild it as it stands. The flat timing and the hierarchy-wide clock script have not yet run on final netlists.
 - The locked top limits give `fakeregfile_128x64` a power figure, which `signoff` refuses at the top because the SRAMs sit inside the partitions.
 - The merged revision is a trial patch (`eco/merge.patch`, `make merged-rtl`) without a sign-off configuration.
-- Mutant survivors, each in need of a better test: at the bank, the oldest-match prefix of the update queue (`prefix[36]`) and two bits of the new blocked-cycle count; at the index unit, `rehash_valid_a` stuck at 1, which the new correction rule makes equivalent; and clock-gate reset terms on registers whose reset is qualified elsewhere at every level. All levels pass the mutant bars.
+- Mutant survivors: the bank's draw (`signoff run signoff/bpu_bank.toml --only mutants`) now catches 30 of 30 and 20 of 20, since new phases of `test=queues` and `test=drops` catch the update queue's oldest-match prefix (`prefix[36]`) and the two bits of the blocked-cycle count (runs/own-checks). The top's draw on the new bench (`signoff run signoff/bpu_top.toml --only mutants`) catches 28 of 30 and 17 of 20. Still open there are `g_entry[3].shift_load` and `entry_valid[4]` in the queue's shift logic, the core reset of the top's `discarded` register, and two clock-gate reset terms. At the index unit, `rehash_valid_a` stuck at 1, which the new correction rule makes equivalent, survived an earlier draw. The bank and the top pass the mutant bars on the new bench, and the index unit passed them in its last run.
