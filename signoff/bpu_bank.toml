@@ -24,6 +24,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["credit_return[1]", "credit_return[3]", "credit_return[5]", "credit_return[7]", "credit_return[9]",
+  "credit_return[11]", "credit_return[13]", "credit_return[15]", "stat_discarded[4]"]
+reason = "a half of the base revision frees at most one entry a cycle and the eight halves discard at most eight updates, so the upper bit of each two-bit credit field and the top bit of the discard count stay 0; the fields are sized for the merged revision, which frees up to three entries a half and discards up to sixteen"
+
 # Port budgets of the partition, from the top's floorplan
 [[timing.port]]
 name = ["rst_n", "lookup_req_*", "update_*"]
