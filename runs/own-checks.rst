@@ -86,11 +86,45 @@ The earlier queues phases missed mutant 18 because their lookups matched pairs o
      - 30 of 30
      - 20 of 20
 
-With no mutant every run passes at the bank, the index unit and the top (``signoff run signoff/NAME.toml --only design,bench``). The eleven runs take 16.7 s together at the bank, 17.9 s at the top and 19.9 s at the index unit. The new phases add about 0.9 s to ``test=drops`` and 0.5 s to ``test=queues``. The top's draw on the new bench (``signoff run signoff/bpu_top.toml --only mutants -j 2``) caught 28 of 30 and 17 of 20, within the bars. It has no bench run to compare with from before the change. Its survivors have no new test yet:
+With no mutant every run passes at the bank, the index unit and the top (``signoff run signoff/NAME.toml --only design,bench``). The eleven runs take 16.7 s together at the bank, 17.9 s at the top and 19.9 s at the index unit. The new phases add about 0.9 s to ``test=drops`` and 0.5 s to ``test=queues``. The top's draw on that bench (``signoff run signoff/bpu_top.toml --only mutants -j 2``) caught 28 of 30 and 17 of 20, within the bars, and left five survivors.
 
-- ``u_bank0`` ``g_entry[3].shift_load`` stuck at 1 (entry 3 loads from the entry above whenever it shifts), as in the earlier draw.
-- ``core_reset_n`` stuck at 1 on the top's ``discarded`` register, which then keeps its value through a core reset.
-- ``u_bank3`` ``entry_valid[4]`` stuck at 1 in ``g_entry[4].shift_load``, in control logic.
-- The reset terms of the clock gates ``u_index.u_lookup_gate`` (stuck at 1) and ``u_forward_gate`` of a table half (inverted), in control logic.
+One of them changes a port, and ``test=core_reset`` now ends with a phase for it, written from the reset rules of the interface specification (the core reset clears the counts, and the shortest core reset clears them in the same way):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it does
+     - phase that catches it
+   * - 7, ``core_reset_n`` stuck at 1 on the top's ``discarded`` register
+     - the register takes the bank's discard count in the reset cycle too. After a core reset of a single cycle, the discards made just before ``rst_n`` fell reach ``DROPPED``. A reset of two cycles or more clears the count register behind it while the stale value passes, which is why the short resets of two and three cycles earlier in the test missed it
+     - ``test=core_reset``, last phase. One half of every table holds 16 updates behind stall lookups until they are discarded, one a cycle, and ``rst_n`` is low for one cycle in the middle of those discards. Once ``lookup_ready`` is back, ``TRAINED`` and ``DROPPED`` must read 0 and the rows 0
+
+In the top's draw on the new bench (``signoff run signoff/bpu_top.toml --only mutants -j 2``, same 30 and 20 mutants) it fails at the count check:
+
+.. code-block:: text
+
+   7   test=core_reset  ERROR cycle 6841: one-cycle core reset during discards: TRAINED 0 DROPPED 4, expected 0 and 0
+
+The other four change no port of the top in any cycle, so no test can catch them:
+
+- 22, ``g_entry[3].shift_load`` stuck at 1 in a queue of ``u_bank0``, and 102, ``entry_valid[4]`` stuck at 1 in ``g_entry[4].shift_load`` of a queue of ``u_bank3``. Both make that entry load whenever it shifts. This differs from the design only in a cycle in which the entry is empty and no second push lands in it. Valid entries fill the queue from entry 0, so the entry above is empty too, and the entry loads valid 0 and data 0 instead of keeping its stale data. No output reads the data of an empty entry: the match and the oldest-match select are gated by the valid bit, the entry below takes it only when it is valid, and an entry that becomes valid loads new data at that edge. A scratch simulation of the queue beside a mutated copy, with 2 million cycles of random pushes within the credits, lookups and runs of discards, saw the load of entry 3 differ in 2,011 cycles and that of entry 4 in 3,559, and no output of the queue differ. The same comparison with ``shift_load`` held at 0 instead saw outputs differ from cycle 17 on.
+- 91, the reset term of ``u_index.u_lookup_gate`` stuck at 1. ``lookup_req_tag`` and ``lookup_req_row`` then load in every cycle instead of on accepted lookups and in reset. Both are used only with the valid of an accepted lookup, and in those cycles both versions hold the same record: a bank reads its request row only with the request valid, and ``rows_tag`` loads only with the valid of the same lookup, two cycles later.
+- 103, the reset term of ``u_forward_gate`` inverted in a half of ``u_bank1``. ``forward_row`` then loads in every cycle out of reset, and in reset only with an update in flight. The half reads it only for an update that follows an update of the same row in the cycle before, and that earlier update loaded it in both versions. The sweep writes 0 whatever the source row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top mutants, same draw
+     - over all modules
+     - in control logic
+   * - bench before the new phase
+     - 28 of 30
+     - 17 of 20
+   * - bench with it
+     - 29 of 30
+     - 17 of 20
+
+With the new phase every run passes with no mutant at the three levels (``signoff run signoff/NAME.toml --only design,bench``). The eleven runs take 21.3 s together at the top, 20.6 s at the bank and 17.9 s at the index unit, on a machine shared with layout runs. The new phase adds 0.1 s to 0.5 s to ``test=core_reset``, and the throughput figures are unchanged (idle 1856.5, busy 886.4 and loop 1000.4 trained a kilocycle). The bank's draw on the new bench (``signoff run signoff/bpu_bank.toml --only mutants -j 2``) still catches 30 of 30 and 20 of 20.
 
 The mutants of the index unit were not run again for this change.

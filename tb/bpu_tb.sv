@@ -1480,6 +1480,8 @@ module bpu_tb;
     for (int trial = 0; trial < SHORT_RESET_TRIALS; trial++) begin
       short_core_reset(trial);
     end
+
+    discard_core_reset();
   endtask
 
   // Drop rst_n for two or three cycles after training some branches, so that the counts change with the reset
@@ -1535,6 +1537,83 @@ module bpu_tb;
     ahb_execute();
     $display("  short reset %0d of %0d cycles: the copies read 0 from the third read after the fall", trial,
              2 + trial / 4);
+  endtask
+
+  // Drop rst_n for a single cycle while one half of every table discards an update in every cycle.
+  // Discards of the last cycles before the reset are still on their way to the count, and the reset must clear them.
+  task automatic discard_core_reset();
+    localparam int QUEUED = 16;
+    localparam int LEAD = 200;
+    localparam int TRAILING = 40;
+    localparam int AIM = BLOCKED_LIMIT + QUEUED / 2;
+    logic [8:0]   epoch;
+    logic [127:0] stall_rows;
+    logic [127:0] record_rows [QUEUED + 1];
+    logic [6:0]   word;
+    logic         taken;
+    int           waited;
+
+    // Draw the records in half t mod 2 of table t, each on its own word
+    epoch = 9'h1E0;
+    for (int t = 0; t < TABLES; t++) begin
+      stall_rows[8*t +: 8] = {7'd0, 1'(t % 2)};
+      for (int r = 0; r <= QUEUED; r++) begin
+        word = 7'(1 + 7 * r + int'($urandom_range(6, 0)));
+        record_rows[r][8*t +: 8] = {word, 1'(t % 2)};
+      end
+    end
+    for (int r = 0; r <= QUEUED; r++) begin
+      push_record({epoch, 7'(r)}, record_rows[r]);
+    end
+    wait_queues();
+    wait_cycles(10);
+
+    // Queue the updates behind stall lookups, free the head, then block the rest until they are discarded
+    $display("core_reset: one-cycle core reset while %0d updates a half are discarded, one a cycle", QUEUED);
+    for (int k = 0; k < LEAD; k++) begin
+      push_lookup({epoch, 7'd127}, 48'h0, history_for_rows(stall_rows, 48'h0));
+    end
+    push_lookup({epoch, 7'd126}, 48'h0, history_for_rows(record_rows[0], 48'h0));
+    for (int k = 0; k < BLOCKED_LIMIT + QUEUED + TRAILING; k++) begin
+      push_lookup({epoch, 7'd127}, 48'h0, history_for_rows(stall_rows, 48'h0));
+    end
+    retire_queue.push_back(empty_retire());
+    for (int r = 0; r <= QUEUED; r++) begin
+      taken = 1'($urandom);
+      retire_one({epoch, 7'(r)}, 3'($urandom), taken, wrong_sum(taken));
+      retire_queue.push_back(empty_retire());
+    end
+
+    // Pulse rst_n once the stall lookup in the middle of the discards has been sent
+    while (lookup_queue.size() > QUEUED + TRAILING - (AIM - BLOCKED_LIMIT)) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    reset_window = 1'b1;
+    foreach (pending[i]) begin
+      pending[i].optional = 1'b1;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    lookup_queue.delete();
+    waited = 1;
+    while (lookup_ready === 1'b1 && waited < RESET_EFFECT_CYCLES + 1) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (lookup_ready !== 1'b0) begin
+      fail($sformatf("lookup_ready is %b %0d cycles after a one-cycle rst_n pulse", lookup_ready, waited));
+    end
+
+    // Expect empty counts and cleared rows
+    foreach (snap_valid[i]) begin
+      snap_valid[i] = 1'b0;
+    end
+    clear_image();
+    wait_ready("one-cycle core reset");
+    check_counts(0, 0, "one-cycle core reset during discards");
+    check_image_rows(record_rows[QUEUED], {epoch, 7'd125});
+    wait_queues();
   endtask
 
   // Test: fabric_reset

@@ -79,4 +79,4 @@ Results go to `build/`, which is not committed.
 - The top's second route used bank views from the bank's global-routed database, written by a scratch copy of `views.tcl`, so `make` does not rebuild it as it stands. The flat timing and the hierarchy-wide clock script have not yet run on final netlists.
 - The locked top limits give `fakeregfile_128x64` a power figure, which `signoff` refuses at the top because the SRAMs sit inside the partitions.
 - The merged revision is a trial patch (`eco/merge.patch`, `make merged-rtl`) without a sign-off configuration.
-- Mutant survivors: the bank's draw (`signoff run signoff/bpu_bank.toml --only mutants`) now catches 30 of 30 and 20 of 20, since new phases of `test=queues` and `test=drops` catch the update queue's oldest-match prefix (`prefix[36]`) and the two bits of the blocked-cycle count (runs/own-checks). The top's draw on the new bench (`signoff run signoff/bpu_top.toml --only mutants`) catches 28 of 30 and 17 of 20. Still open there are `g_entry[3].shift_load` and `entry_valid[4]` in the queue's shift logic, the core reset of the top's `discarded` register, and two clock-gate reset terms. At the index unit, `rehash_valid_a` stuck at 1, which the new correction rule makes equivalent, survived an earlier draw. The bank and the top pass the mutant bars on the new bench, and the index unit passed them in its last run.
+- Mutant survivors: the bank's draw (`signoff run signoff/bpu_bank.toml --only mutants`) catches 30 of 30 and 20 of 20 on the current bench, with the phases of `test=queues` and `test=drops` for the update queue's oldest-match prefix and blocked-cycle count. The top's draw (`signoff run signoff/bpu_top.toml --only mutants`) now catches 29 of 30 and 17 of 20, since a last phase of `test=core_reset` drops `rst_n` for one cycle during discards and so catches the core reset of the top's `discarded` register. Its four survivors change no port in any cycle (runs/own-checks): `shift_load` held at 1 in entry 3 or 4 of a queue only clears the data of an empty entry, and the reset terms of `u_index.u_lookup_gate` and of a half's `u_forward_gate` only change the cycles in which registers load that are read with a valid bit. At the index unit, `rehash_valid_a` stuck at 1, which the new correction rule makes equivalent, survived an earlier draw, and that draw has not been run on the current bench. The bank and the top pass the mutant bars on the current bench, and the index unit passed them in its last run.
