@@ -149,3 +149,18 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 include ci.mk
 include eco.mk
 include targets.mk
+
+# Every level from synthesis to GDS, the sign-off run of each, partitions first, and the own checks of the whole
+# hierarchy. Every step runs, and the target fails at the end if any of them failed.
+.PHONY: signoff
+signoff: final-bpu_top
+	@failed=0; \
+	for level in $(PARTITIONS) bpu_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory targets flat-timing clock-skew || failed=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory xcheck || failed=1; \
+	exit $$failed

@@ -85,15 +85,16 @@ second review of the plan reached it again. DR-16 to DR-20 come from that second
      - low
      - The trunk runs east on M6 in the channel between the rows, on kept tracks, and drops on M7.
      - the top's clock tree stage (``flow/bpu_top/cts.tcl``), ``make clock-skew`` across the hierarchy
-     - trunk built and routed on placed partition views, arrivals 553 to 615 ps at SS (runs/route-1); the
-       hierarchy-wide script waits for the bank's routed netlist, so open
+     - passes on the final netlists of every level: 557.4 ps of insertion and 90.5 ps of skew at SS from the ``clk``
+       port to every register and SRAM (runs/route-2)
    * - DR-9
      - A scan flop in front of each partition's ``scan_en`` would load chain data in shift, so the partitions would
        capture instead of shifting.
      - low
      - ``scan_en`` is buffered, never registered, and timed in ``shift``.
      - ``scripts/scan_shift.py`` through every chain of every level, and the chain checks of ``scripts/check_floorplan``
-     - scan shift and chain checks pass on the placed netlists of every level, shift timing open until routing
+     - scan shift and chain checks pass on the placed netlists of every level; shift timing passes in the sign-off
+       runs of every level and in flat timing (runs/route-2)
    * - DR-10
      - The east-edge retire registers stood 135 um from ``u_index``, against 30 um for a partition input.
      - low

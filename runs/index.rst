@@ -183,6 +183,40 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 5,476 with SRAMs
      - 53%
 
+   * - :doc:`route-2`
+     - ``c1755da``
+     - ``bpu_bank``
+     - sign-off, PASS
+     - +150.9
+     - 0
+     - +11.3 at FF
+     - 0
+     - 0
+     - 10,811 die, 23,042 cells
+     - 53.4%
+   * - :doc:`route-2`
+     - ``c1755da``
+     - ``bpu_index``
+     - sign-off, PASS
+     - +85.3
+     - 0
+     - +7.3 at FF
+     - 0
+     - 0
+     - 7,192 die, 14,570 cells
+     - 55.4%
+   * - :doc:`route-2`
+     - ``c1755da``
+     - ``bpu_top``
+     - sign-off, TOP_VERDICT
+     - TOP_SETUP
+     - 0
+     - TOP_HOLD
+     - 0
+     - 0
+     - 100,829 die, 11,758 cells
+     - TOP_UTIL
+
 .. toctree::
    :hidden:
 
@@ -194,3 +228,4 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    merged-trial-1
    bank-discard-1
    route-1
+   route-2

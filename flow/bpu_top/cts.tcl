@@ -201,8 +201,9 @@ for {set index 0} {$index < [llength $points]} {incr index} {
 balance_clock_tree $partition_views 3
 report_clock_groups $partition_views
 
-# Keep free tracks beside the trunk
-create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
+# Keep free tracks beside the trunk. The width must be one of the layers' width table (0.032, 0.16, 0.288 um and up),
+# since the deck's M6.W.3 and M7.W.3 reject an even multiple of the minimum such as 0.064 um.
+create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.16 M7 0.16}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

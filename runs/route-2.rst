@@ -1,0 +1,175 @@
+Second route of every level
+===========================
+
+This run rebuilt every level with ``make`` from an empty ``build/``, on the frozen RTL, to GDS and views, and then ran
+``signoff run`` on each. The partitions ran side by side (bank at eight threads, index unit at four), and the top
+followed on the partitions' routed views. Stage scripts and settings are those of commit ``c1755da``; the bench is
+that of ``5ff20cc`` for the partitions' runs and ``00e8586`` for the top's.
+
+Changes since the first route
+-----------------------------
+
+The bank's first route spent three slow passes of detailed routing on M2 end-of-line keep-outs and shorts between
+abutting cells, and its drop was 0.84% against 0.8%. Three changes went into this run:
+
+- Every bank cell keeps one free site to its right in global placement and in every legalization
+  (``cell_padding`` in ``flow/bpu_bank/layout.tcl``).
+- The bank's M5 and M6 straps are 4.32 um apart instead of 5.4 um.
+- ``flow/scripts/detail_route.tcl`` no longer gives up on a few violations. Where 200 or fewer are left, it removes
+  the wires of the nets that they name, routes those nets again from new guides and repeats, up to three rounds. It
+  still stops on any violation after that.
+
+The top got a hold margin of 25 ps instead of 15 ps and a slew target of 290 ps at global route, after the first
+route missed hold at FF by 1.2 ps and slew by 15 ps (``flow/bpu_top/layout.tcl``, ``flow/bpu_top/global_route.tcl``).
+
+Partitions
+----------
+
+Both partitions routed clean and pass every sign-off check (``signoff run signoff/NAME.toml --record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bpu_bank``
+     - ``bpu_index``
+   * - setup at SS, clock tree / global route / final extracted
+     - +96.5 / +82.8 / +101.3 ps
+     - +102.9 / +53.8 / +88.5 ps
+   * - hold at FF, final extracted
+     - +10.8 ps
+     - +6.4 ps
+   * - cells, SLVT
+     - 23,042, 15.3%
+     - 14,570, 8.5%
+   * - detailed routing passes
+     - 8,047, 1,567, 1,195, 29, 3, 3, 0
+     - 4,271, 504, 402, 1, 0
+   * - detailed routing time
+     - 85 min at 8 threads
+     - 71 min at 4 threads
+   * - whole level from synthesis to GDS
+     - 99 min
+     - 83 min
+   * - sign-off verdict
+     - PASS, 27 checks
+     - PASS, 27 checks
+   * - setup at SS, sign-off
+     - +150.9 ps (``rows_weight[161]`` from an SRAM)
+     - +85.3 ps
+   * - hold at FF, sign-off
+     - +11.3 ps
+     - +7.3 ps
+   * - insertion, register skew, port skew at SS
+     - 198.4, 55.1, 30.9 ps
+     - 216.8, 48.5, 29.5 ps
+   * - static drop, worst rail
+     - 0.42% (VDD)
+     - 0.77% (VSS)
+   * - power on the workload at TT
+     - 56.9 mW
+     - 42.1 mW
+   * - utilization
+     - 53.4%
+     - 55.4%
+   * - mutants, all modules and control
+     - 30 of 30, 20 of 20
+     - 29 of 30, 15 of 20
+
+The padding did not lower the first pass's count (8,047 against 7,542), but the passes after it ran five to ten times
+faster, and the router reached 0 on its own in pass 6. The repair rounds of ``detail_route.tcl`` therefore did not
+run at either partition, and have not yet been exercised on a real database. The closer straps halved the bank's drop.
+The index unit's figures equal those of the first route to the last digit, since its inputs changed only in
+``stage.tcl`` and ``layout.tcl`` lines that it does not use.
+
+The bank's sign-off run first failed ``structure`` on nine constant outputs: the upper bit of each two-bit
+``credit_return`` field and ``stat_discarded[4]``, which the base revision ties to 0 and the merged revision drives.
+They are now listed under ``[[allow]]`` in ``signoff/bpu_bank.toml`` with that reason.
+
+The bank's sign-off run, drop and worst paths::
+
+   ir drop/VDD | 0.42329 % (at most 0.8), 2.96 mV at g_table[3].g_half[0].u_half.u_sram.u_sram_clock_buffer4859 (85.212, 66.69)
+   ir drop/VSS | 0.40129 % (at most 0.8), 2.81 mV at g_table[2].g_half[1].u_half.u_sram.u_sram (98.734, 85.68)
+   output_setup/func/SS | 0.15091 ns (at least 0), g_table[2].g_half[0].u_half.u_sram.u_sram/rdata_out[33] to rows_weight[161]
+   setup/func/SS | 0.17169 ns (at least 0), lookup_req_row[25] to g_table[3].g_half[0].u_half.u_rmw_gate.u_icg/ENA
+   hold/func/FF | 0.01127 ns (at least 0), g_table[0].g_half[1].u_half.rmw_valid$_SDFF_PN0_/QN to g_table[0].g_half[1].u_half.u_sram.u_sram/wen_in
+   port_skew/func/SS/clk | 0.030918 ns (at most 0.0625), g_table[3].g_half[0].u_half.rmw_word[6]$_DFF_P_/CLK at 0.1675, mean 0.1984
+
+The bank's global route (``build/bpu_bank/logs/5_1_global_route.log``)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              222527         69525           31.24%             0 /  0 /  0
+   M3              289850        104257           35.97%             0 /  0 /  0
+   M4              225413         27284           12.10%             0 /  0 /  0
+   M5              237843         28061           11.80%             0 /  0 /  0
+   M6              168481         10519            6.24%             0 /  0 /  0
+
+.. image:: img/route-2-bank.png
+   :width: 600
+
+.. image:: img/route-2-index.png
+   :width: 600
+
+Top
+---
+
+TOP_SECTION
+
+Flat timing and clock tree across the hierarchy
+-----------------------------------------------
+
+``make flat-timing`` and ``make clock-skew`` read the final netlists and SPEF that the three sign-off runs wrote
+(``build/signoff/NAME/layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``), link the top and annotate each
+partition's copies by instance path. Both passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mode
+     - SS
+     - FF
+   * - setup slack
+     - func
+     - +12.7 ps
+     - +153.2 ps
+   * - hold slack
+     - func
+     - +22.2 ps
+     - +6.7 ps
+   * - setup slack
+     - shift
+     - +652.2 ps
+     - +887.4 ps
+   * - hold slack
+     - shift
+     - +22.2 ps
+     - +6.7 ps
+   * - insertion delay, every sink of ``clk``
+     -
+     - 557.4 ps
+     - 345.7 ps
+   * - skew between registers
+     -
+     - 90.5 ps
+     - 67.1 ps
+
+The worst flat setup path at SS runs from ``scan_in[22]`` into a scan input of ``u_bank3`` (+12.7 ps); the scan
+inputs are timed in the functional mode too, since only ``scan_en`` is held there. The latest sinks lie in
+``u_bank2`` at 557.4 ps, and the earliest are the top's own row registers at 467.0 ps::
+
+   level    earliest   latest
+   bpu_top     467.0    509.3
+   u_bank0     482.4    541.9
+   u_bank1     488.7    548.2
+   u_index     493.3    551.7
+   u_bank3     495.8    555.3
+   u_bank2     497.9    557.4
+
+Own target checks
+-----------------
+
+``make targets`` on the three final databases passed: 118,496 cells over the hierarchy against 97,200 to 118,800
+(bank 23,042 each, index unit 14,570, top 11,758), SLVT 13.0%, bank 52.8% and index unit 54.7% utilization as the
+script counts it, outlines within their ratios and channels of 10.04 to 11.07 um. The cell count is 1.8% under the
+upper end of its window: hold repair and scan grew the bank from 20,405 cells as placed to 23,042.

@@ -4,27 +4,27 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. The index unit is routed and passes every sign-off check in its own run (`SIGNOFF PASS`). The weight bank is routed with violations left, from an intermediate netlist, and the top is routed on the index unit's routed views and on bank views from the bank's global-routed database; both sign-off runs fail, and each miss stands in `signoff/pending`. Each figure below names the run record in [runs/](runs/index.rst) that gave it. The RTL is the frozen one of `701bb6d` for the index unit and the top; the bank's routed database comes from an earlier, uncommitted state of the discard change (runs/route-1), and the top's second route ran the flow of `43cbb72`.
+The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top passes every check that it can run but `power` and `ir`, which stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it.
 
 ## Targets
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | index +85.3 ps signed off; bank +94.0 ps extracted; top +23.6 ps extracted | runs/route-1 |
-| hold at SS and FF, 10 ps uncertainty | met | index +7.3 ps at FF signed off; bank +11.8 ps at FF extracted; top -1.2 ps at FF on one scan input | runs/route-1 |
-| fabric clock | 2.0 ns | met at placement, +549.7 ps | runs/place-2 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +150.9 ps, index +85.3 ps, top TOP_SETUP signed off; flat +12.7 ps | runs/route-2 |
+| hold at SS and FF, 10 ps uncertainty | met | bank +11.3 ps, index +7.3 ps, top TOP_HOLD at FF signed off; flat +6.7 ps at FF | runs/route-2 |
+| fabric clock | 2.0 ns | TOP_HCLK at SS signed off | runs/route-2 |
 | lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | `make ci` |
-| trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | bench `test=workload`, runs/route-1 sign-off |
+| trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | bench `test=workload`, runs/route-2 sign-off |
 | trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 | bench `test=workload` |
 | trained per 1,000 cycles, one-block loop | at least 900 | 1,000.4 from drained queues, 998.7 entered behind queued updates | bench `test=workload`, `test=loops` |
-| cells as placed | about 108,000 | 101,802: bank 20,405 each, index 12,016, top 8,166 | `make targets`, placed databases of runs/route-1 |
-| SLVT share | at most 28% | 15.0% over the hierarchy (bank 17.1%, index 10.1%, top 0.9%) as placed | `make targets` |
-| insertion delay and skew across the hierarchy | 600 ps, 100 ps | top's arrivals with the partitions' view latency 497.2 to 576.8 ps at SS on global routes; index alone 216.8 ps and 48.5 ps; flat script not yet run on final netlists | runs/route-1 |
-| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | index 0.77%; bank 0.97% flow estimate; top 2.82% at the bumps on placed views | runs/route-1 |
+| cells as placed | about 108,000 | 118,496 routed: bank 23,042 each, index 14,570, top 11,758 (window 97,200 to 118,800) | `make targets`, runs/route-2 |
+| SLVT share | at most 28% | 13.0% over the hierarchy (bank 15.3%, index 8.5%, top 1.0%) | `make targets` |
+| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 557.4 ps and 90.5 ps at SS from the `clk` port to every register and SRAM, flat | `make clock-skew`, runs/route-2 |
+| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.42%, index 0.77% signed off; top 4.5% at the bumps with a scratch copy of the limits, not signed off | runs/route-2 |
 | top outline | 2:1, channels at most 12 um | 448.85 x 224.64 um, channels 10.04 to 11.07 um | `make targets` |
-| bank outline | near square, 55% merged (about 50% base) | 104.00 x 103.95 um, 49.1% base, 54.7% merged (trial patch) | `make targets`, runs/bank-discard-1 |
-| index outline | 3:2 at 53% | 103.25 x 69.66 um, 50.3% placed, 55.4% routed | `make targets`, runs/route-1 |
-| routing layers, DRC | partitions M6, top M7, clean | index clean to M6; top 0 router violations to M7; bank 1,333 router violations left | runs/route-1 |
+| bank outline | near square, 55% merged (about 50% base) | 104.00 x 103.95 um, 49.1% base as placed, 53.4% routed; 54.7% merged (trial patch) | `make targets`, runs/bank-discard-1 |
+| index outline | 3:2 at 53% | 103.25 x 69.66 um, 50.3% placed, 55.4% routed | `make targets`, runs/route-2 |
+| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations and 0 DRC markers beyond the stock blocks' classes | runs/route-2 |
 
 ## RTL freeze
 
@@ -53,6 +53,7 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make flat-timing`, `make clock-skew` | setup and hold of the whole hierarchy from every level's final netlist and SPEF, and clock insertion and skew from the `clk` port to every register |
 | `scripts/check_xprop.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
+| `make signoff` | every level from synthesis to GDS, the sign-off run of each level, partitions first, then the targets, flat timing, clock tree, scan shift and four-state checks; it takes about four hours and fails at the end if any step failed |
 
 Results go to `build/`, which is not committed.
 
@@ -75,8 +76,7 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-- The bank's detailed routing reached one violation in its fifth pass (pass 4) after more than three hours at four threads, and the stage stops on any violation. The bank's database on record has 1,333 violations after two passes, densest in the logic of its southern half (runs/route-1). Placement density or cell padding there, and more threads, come next.
-- The top's second route used bank views from the bank's global-routed database, written by a scratch copy of `views.tcl`, so `make` does not rebuild it as it stands. The flat timing and the hierarchy-wide clock script have not yet run on final netlists.
-- The locked top limits give `fakeregfile_128x64` a power figure, which `signoff` refuses at the top because the SRAMs sit inside the partitions.
+- The top's static drop. The locked top limits give `fakeregfile_128x64` a power figure, which `signoff` refuses at the top because the SRAMs sit inside the partitions, so the top's `power` and `ir` checks cannot run. A scratch copy of the limits without that key passes power (275.5 mW) and gives 4.5% of drop on each rail against 2.2%, at the partitions' supply pins. The solver draws each partition's whole current at the middle of each of its M6 pins, which lies 3.9 um along the pin from the nearest M7 strap, and the M8 and M9 straps spread the bump current at up to 6.8 mV a segment (runs/route-2). M7 straps over the partitions' middles and wider M8 and M9 straps come next.
+- The repair rounds of `flow/scripts/detail_route.tcl`, which reroute the nets of the last few violations, did not run at any level, since every router reached 0 on its own.
 - The merged revision is a trial patch (`eco/merge.patch`, `make merged-rtl`) without a sign-off configuration.
 - Mutant survivors: the bank's draw (`signoff run signoff/bpu_bank.toml --only mutants`) catches 30 of 30 and 20 of 20 on the current bench, with the phases of `test=queues` and `test=drops` for the update queue's oldest-match prefix and blocked-cycle count. The top's draw (`signoff run signoff/bpu_top.toml --only mutants`) now catches 29 of 30 and 17 of 20, since a last phase of `test=core_reset` drops `rst_n` for one cycle during discards and so catches the core reset of the top's `discarded` register. Its four survivors change no port in any cycle (runs/own-checks): `shift_load` held at 1 in entry 3 or 4 of a queue only clears the data of an empty entry, and the reset terms of `u_index.u_lookup_gate` and of a half's `u_forward_gate` only change the cycles in which registers load that are read with a valid bit. At the index unit, `rehash_valid_a` stuck at 1, which the new correction rule makes equivalent, survived an earlier draw, and that draw has not been run on the current bench. The bank and the top pass the mutant bars on the current bench, and the index unit passed them in its last run.
