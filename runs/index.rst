@@ -208,14 +208,14 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    * - :doc:`route-2`
      - ``c1755da``
      - ``bpu_top``
-     - sign-off, TOP_VERDICT
-     - TOP_SETUP
+     - sign-off, FAIL on drc, power and ir open
+     - +8.0
      - 0
-     - TOP_HOLD
+     - +6.7 at FF
      - 0
-     - 0
+     - 12 (trunk width)
      - 100,829 die, 11,758 cells
-     - TOP_UTIL
+     - 52.6%
 
 .. toctree::
    :hidden:

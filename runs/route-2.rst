@@ -113,7 +113,68 @@ The bank's global route (``build/bpu_bank/logs/5_1_global_route.log``)::
 Top
 ---
 
-TOP_SECTION
+The top ran ``make final-bpu_top`` on the partitions' routed views, from synthesis to GDS in 49 minutes at eight
+threads. Global routing had no overflow (M3 at 12.2% use, the most), and detailed routing went from 2,408 violations
+to 324, 142, 1 and 0 in 14.5 minutes. The flow's own setup reports read -399.3 ps at SS, all of it on ``scan_en`` into
+the scan enables at the functional clock, which neither sign-off mode times (``scan_en`` is free in the flow's SDC).
+
+Its sign-off run (``signoff run signoff/bpu_top.toml --record``, 61 minutes at ``-j 8``) passed 26 checks, bench,
+coverage, mutants (29 of 30, 17 of 20), gatesim, lvs, levels and goals among them, and failed one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +8.0 ps at SS (``u_bank3/scan_out[3]`` to ``scan_out[24]``), +95.8 ps between registers; hold +6.7 ps at
+       FF, +22.2 ps in shift at SS
+   * - clocks
+     - arrival at the top's registers 450.9 ps at SS, port skew 14.8 ps (``clk``) and 11.4 ps (``hclk``), slew 36.7 ps
+   * - electrical
+     - worst slew 315.7 ps at ``tag_e2[6]/D`` against 320 ps, which the 290 ps target at global route brought under
+       the limit
+   * - crossings
+     - passes, with the bank outputs that the base revision ties low listed as static
+   * - levels
+     - both partitions' runs say PASS on the same GDS and RTL
+   * - drc
+     - FAIL: 12 markers of M6.W.3 and M7.W.3, a width that is an even multiple of the minimum, on the clock trunk near
+       the ``clk`` pin and the drops to ``u_bank1`` and ``u_bank2``
+   * - power, ir
+     - open, because the locked limits give the SRAMs a power figure that ``signoff`` refuses at the top
+
+The trunk's non-default rule gave its wires twice the minimum width (0.064 um), which the router accepts and the
+deck does not, since M6 and M7 allow only the widths of their width table. ``flow/bpu_top/cts.tcl`` now gives the
+rule 0.16 um, the table's next width. The top has to be rebuilt from the clock tree and run again with it.
+
+A scratch copy of the locked limits without ``[power.macro_mw]`` (``signoff run --only power,ir`` into
+``build/scratch``) passed power at 275.5 mW, each partition counted with its own run's power, and gave 4.51% of drop
+on VDD and 4.59% on VSS against 2.2%, at ``u_index`` and then at the banks. Its current file shows the cause. The
+solver draws each partition's whole current at one node in the middle of each M6 supply pin, 3.9 um along the pin from
+the nearest M7 strap, and those M6 segments carry up to 3.15 mA and drop up to 20.9 mV. Between the bumps, M8 and M9
+segments drop up to 6.8 mV each. M7 straps over the middle of each partition and wider M8 and M9 straps are the next
+change to the top's grid::
+
+   drop/VDD: 4.5051 % (at most 2.2), 31.5 mV at u_index (224.424, 73.257)
+   drop/VSS: 4.5909 % (at most 2.2), 32.1 mV at u_index (224.424, 72.873)
+
+The top's sign-off run, worst paths and slew::
+
+   output_setup/func/SS | 0.007992 ns (at least 0), u_bank3/scan_out[3] to scan_out[24]
+   setup/func/SS | 0.095813 ns (at least 0), scan_in[23] to u_bank3/scan_in[2]
+   hold/func/FF | 0.006671 ns (at least 0), g_bank[3].rows[253]$_DFF_P_/QN to g_bank[2].rows[2]$_DFF_P_/SI
+   slew/func/SS | 0 pins over; worst tag_e2[6]$_DFF_P_/D 0.3157 ns (at most 0.32)
+   fail rule/M6.W.3: 6 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (2.76, 2.26) in bpu_top, (2.86, 2.26) in bpu_top, (167.36, 113.36) in bpu_top and 3 more; stock blocks have none
+   fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (277.65, 114.29) in bpu_top, (277.65, 113.90) in bpu_top, (167.63, 113.97) in bpu_top and 3 more; stock blocks have none
+
+The partitions' runs were repeated while the top's run was under way, since a stray command had emptied their output
+folders, and gave the same verdicts. The top's bench is that of ``00e8586``, which adds a phase to ``test=core_reset``;
+the partitions' recorded runs used ``5ff20cc``, and their benches pass on ``00e8586`` too
+(``signoff run signoff/NAME.toml --only design,bench``).
+
+.. image:: img/route-2-top.png
+   :width: 900
 
 Flat timing and clock tree across the hierarchy
 -----------------------------------------------

@@ -4,15 +4,15 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top passes every check that it can run but `power` and `ir`, which stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it.
+The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top fails `drc` on 12 markers of the clock trunk's wire width, whose fix is committed in `flow/bpu_top/cts.tcl` but not yet run, and passes every other check that it can run but `power` and `ir`, which stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it.
 
 ## Targets
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +150.9 ps, index +85.3 ps, top TOP_SETUP signed off; flat +12.7 ps | runs/route-2 |
-| hold at SS and FF, 10 ps uncertainty | met | bank +11.3 ps, index +7.3 ps, top TOP_HOLD at FF signed off; flat +6.7 ps at FF | runs/route-2 |
-| fabric clock | 2.0 ns | TOP_HCLK at SS signed off | runs/route-2 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +150.9 ps, index +85.3 ps, top +8.0 ps in its sign-off run; flat +12.7 ps | runs/route-2 |
+| hold at SS and FF, 10 ps uncertainty | met | bank +11.3 ps, index +7.3 ps, top +6.7 ps at FF in its sign-off run; flat +6.7 ps at FF | runs/route-2 |
+| fabric clock | 2.0 ns | met at SS in the top's sign-off run (port skew 11.4 ps) | runs/route-2 |
 | lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | `make ci` |
 | trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | bench `test=workload`, runs/route-2 sign-off |
 | trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 | bench `test=workload` |
@@ -24,7 +24,7 @@ The design is not signed off. Every level is built by `make` from the frozen RTL
 | top outline | 2:1, channels at most 12 um | 448.85 x 224.64 um, channels 10.04 to 11.07 um | `make targets` |
 | bank outline | near square, 55% merged (about 50% base) | 104.00 x 103.95 um, 49.1% base as placed, 53.4% routed; 54.7% merged (trial patch) | `make targets`, runs/bank-discard-1 |
 | index outline | 3:2 at 53% | 103.25 x 69.66 um, 50.3% placed, 55.4% routed | `make targets`, runs/route-2 |
-| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations and 0 DRC markers beyond the stock blocks' classes | runs/route-2 |
+| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions 0 DRC markers beyond the stock blocks' classes, top 12 (M6.W.3 and M7.W.3 on the clock trunk) | runs/route-2 |
 
 ## RTL freeze
 
