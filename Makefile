@@ -158,7 +158,7 @@ signoff: final-bpu_top
 	for level in $(PARTITIONS) bpu_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory targets flat-timing clock-skew || failed=1; \
+	$(MAKE) --no-print-directory -k targets flat-timing clock-skew || failed=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
 	done; \
