@@ -217,6 +217,18 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 100,829 die, 11,758 cells
      - 52.6%
 
+   * - :doc:`route-2`
+     - ``6b4ed4d``, trunk at 0.16 um
+     - ``bpu_top``
+     - sign-off, FAIL on slack and electrical, power and ir open
+     - -30.0
+     - -30.0
+     - +6.6 at FF (flow)
+     - 0
+     - not run
+     - 100,829 die
+     -
+
 .. toctree::
    :hidden:
 

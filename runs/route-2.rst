@@ -176,6 +176,45 @@ the partitions' recorded runs used ``5ff20cc``, and their benches pass on ``00e8
 .. image:: img/route-2-top.png
    :width: 900
 
+Top with the trunk's new width
+------------------------------
+
+``make final-bpu_top`` then rebuilt the top from the clock tree with the trunk rule at 0.16 um (33 minutes at twelve
+threads; detailed routing 2,315, 355, 162, 2 and 0 in 10 minutes), and its sign-off run (``--record``, ``-j 15``)
+started again. The rebuild moved two marginal figures over their limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trunk at 0.064 um
+     - trunk at 0.16 um
+   * - setup at SS, output ``scan_out[21]`` from ``u_bank3/scan_out[0]``
+     - +8.0 ps (worst output, ``scan_out[24]``)
+     - -30.0 ps, one endpoint
+   * - slew at SS, ``tag_e2[3]/D`` and ``tag_e2[6]/D``
+     - 315.7 ps
+     - 348.8 ps and 343.4 ps against 320 ps
+   * - hold at FF, flow's final report
+     - +6.7 ps
+     - +6.6 ps
+   * - drc
+     - 12 markers on the trunk
+     - not run yet
+
+The ``scan_out`` path crosses from ``u_bank3`` at the east end to its port through four buffers, 1.106 ns after the
+edge against 1.076 ns required, with the 625 ps output budget that the functional mode gives scan ports. The
+``tag_e2`` registers take ``u_index``'s request tag over a long wire whose extracted slew came out 50 ps over the
+flow's estimate at global route. Both are the top's own placement and repair, and neither has been changed yet.
+
+The rebuilt top's sign-off run::
+
+   fail slew/func/SS: 2 pins over; worst tag_e2[3]$_DFF_P_/D 0.3488 ns (at most 0.32), tag_e2[6]$_DFF_P_/D 0.3434 ns (at most 0.32)
+   fail output_setup/func/SS: -0.029967 ns (at least 0), u_bank3/scan_out[0] to scan_out[21]; 1 of 1099 endpoints miss, by 0.02997 ns in all
+
+.. image:: img/route-2-top-trunk.png
+   :width: 900
+
 Flat timing and clock tree across the hierarchy
 -----------------------------------------------
 

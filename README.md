@@ -4,14 +4,14 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top fails `drc` on 12 markers of the clock trunk's wire width, whose fix is committed in `flow/bpu_top/cts.tcl` but not yet run, and passes every other check that it can run but `power` and `ir`, which stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it.
+The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top's first sign-off run failed only `drc`, on 12 markers of the clock trunk's wire width. Rebuilt with the trunk at a legal width, it has no drc result yet, and misses two marginal figures that passed before: 30 ps of setup at one scan output and the slew at two `tag_e2` registers (349 ps against 320). Its `power` and `ir` checks stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it.
 
 ## Targets
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +150.9 ps, index +85.3 ps, top +8.0 ps in its sign-off run; flat +12.7 ps | runs/route-2 |
-| hold at SS and FF, 10 ps uncertainty | met | bank +11.3 ps, index +7.3 ps, top +6.7 ps at FF in its sign-off run; flat +6.7 ps at FF | runs/route-2 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +150.9 ps, index +85.3 ps signed off; top +8.0 ps in its first run, -30.0 ps at one scan output after the trunk rebuild; flat +12.7 ps on the first top | runs/route-2 |
+| hold at SS and FF, 10 ps uncertainty | met | bank +11.3 ps, index +7.3 ps signed off; top +6.7 ps at FF in its first run; flat +6.7 ps at FF | runs/route-2 |
 | fabric clock | 2.0 ns | met at SS in the top's sign-off run (port skew 11.4 ps) | runs/route-2 |
 | lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | `make ci` |
 | trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | bench `test=workload`, runs/route-2 sign-off |
@@ -24,7 +24,7 @@ The design is not signed off. Every level is built by `make` from the frozen RTL
 | top outline | 2:1, channels at most 12 um | 448.85 x 224.64 um, channels 10.04 to 11.07 um | `make targets` |
 | bank outline | near square, 55% merged (about 50% base) | 104.00 x 103.95 um, 49.1% base as placed, 53.4% routed; 54.7% merged (trial patch) | `make targets`, runs/bank-discard-1 |
 | index outline | 3:2 at 53% | 103.25 x 69.66 um, 50.3% placed, 55.4% routed | `make targets`, runs/route-2 |
-| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions 0 DRC markers beyond the stock blocks' classes, top 12 (M6.W.3 and M7.W.3 on the clock trunk) | runs/route-2 |
+| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions 0 DRC markers beyond the stock blocks' classes; top 12 on the clock trunk (M6.W.3, M7.W.3) in its first run, not yet run after the trunk rebuild | runs/route-2 |
 
 ## RTL freeze
 
@@ -77,6 +77,7 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 - The top's static drop. The locked top limits give `fakeregfile_128x64` a power figure, which `signoff` refuses at the top because the SRAMs sit inside the partitions, so the top's `power` and `ir` checks cannot run. A scratch copy of the limits without that key passes power (275.5 mW) and gives 4.5% of drop on each rail against 2.2%, at the partitions' supply pins. The solver draws each partition's whole current at the middle of each of its M6 pins, which lies 3.9 um along the pin from the nearest M7 strap, and the M8 and M9 straps spread the bump current at up to 6.8 mV a segment (runs/route-2). M7 straps over the partitions' middles and wider M8 and M9 straps come next.
+- The rebuilt top's two marginal misses: setup at `scan_out[21]` (-30.0 ps), whose path crosses from `u_bank3` at the east end to its port under the 625 ps budget that the functional mode gives scan ports, and the slew at `tag_e2[3]` and `tag_e2[6]` (349 ps), which take the index unit's request tag over a long wire. Registers beside the `u_index` pins and a tighter slew target after detailed routing come next (runs/route-2).
 - The repair rounds of `flow/scripts/detail_route.tcl`, which reroute the nets of the last few violations, did not run at any level, since every router reached 0 on its own.
 - The merged revision is a trial patch (`eco/merge.patch`, `make merged-rtl`) without a sign-off configuration.
 - Mutant survivors: the bank's draw (`signoff run signoff/bpu_bank.toml --only mutants`) catches 30 of 30 and 20 of 20 on the current bench, with the phases of `test=queues` and `test=drops` for the update queue's oldest-match prefix and blocked-cycle count. The top's draw (`signoff run signoff/bpu_top.toml --only mutants`) now catches 29 of 30 and 17 of 20, since a last phase of `test=core_reset` drops `rst_n` for one cycle during discards and so catches the core reset of the top's `discarded` register. Its four survivors change no port in any cycle (runs/own-checks): `shift_load` held at 1 in entry 3 or 4 of a queue only clears the data of an empty entry, and the reset terms of `u_index.u_lookup_gate` and of a half's `u_forward_gate` only change the cycles in which registers load that are read with a valid bit. At the index unit, `rehash_valid_a` stuck at 1, which the new correction rule makes equivalent, survived an earlier draw, and that draw has not been run on the current bench. The bank and the top pass the mutant bars on the current bench, and the index unit passed them in its last run.
