@@ -223,9 +223,9 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - sign-off, FAIL on slack and electrical, power and ir open
      - -30.0
      - -30.0
-     - +6.6 at FF (flow)
+     - +6.6 at FF
      - 0
-     - not run
+     - 0
      - 100,829 die
      -
 

@@ -180,8 +180,10 @@ Top with the trunk's new width
 ------------------------------
 
 ``make final-bpu_top`` then rebuilt the top from the clock tree with the trunk rule at 0.16 um (33 minutes at twelve
-threads; detailed routing 2,315, 355, 162, 2 and 0 in 10 minutes), and its sign-off run (``--record``, ``-j 15``)
-started again. The rebuild moved two marginal figures over their limits:
+threads; detailed routing 2,315, 355, 162, 2 and 0 in 10 minutes), and its sign-off run (``--record``, ``-j 15``, 42
+minutes) ran again. The trunk passes ``drc`` now, on the 207 of 1,035 windows that ``signoff`` samples. The rebuild
+moved two marginal figures over their limits, and the run failed ``slack`` and ``electrical`` with them (both now rows of
+``signoff/pending``), and ``drc`` on its pending row, which the fix had made stale and which is now removed. ``power`` and ``ir`` stayed open, and every other check passed:
 
 .. list-table::
    :header-rows: 1
@@ -195,12 +197,12 @@ started again. The rebuild moved two marginal figures over their limits:
    * - slew at SS, ``tag_e2[3]/D`` and ``tag_e2[6]/D``
      - 315.7 ps
      - 348.8 ps and 343.4 ps against 320 ps
-   * - hold at FF, flow's final report
+   * - hold at FF
      - +6.7 ps
      - +6.6 ps
    * - drc
      - 12 markers on the trunk
-     - not run yet
+     - 0 beyond the stock blocks' classes
 
 The ``scan_out`` path crosses from ``u_bank3`` at the east end to its port through four buffers, 1.106 ns after the
 edge against 1.076 ns required, with the 625 ps output budget that the functional mode gives scan ports. The

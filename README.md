@@ -4,7 +4,7 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top's first sign-off run failed only `drc`, on 12 markers of the clock trunk's wire width. Rebuilt with the trunk at a legal width, it has no drc result yet, and misses two marginal figures that passed before: 30 ps of setup at one scan output and the slew at two `tag_e2` registers (349 ps against 320). Its `power` and `ir` checks stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it.
+The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top's first sign-off run failed only `drc`, on 12 markers of the clock trunk's wire width. Rebuilt with the trunk at a legal width, it passes `drc` and misses two marginal figures that passed before: 30 ps of setup at one scan output and the slew at two `tag_e2` registers (349 ps against 320). Its `power` and `ir` checks stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it.
 
 ## Targets
 
@@ -24,7 +24,7 @@ The design is not signed off. Every level is built by `make` from the frozen RTL
 | top outline | 2:1, channels at most 12 um | 448.85 x 224.64 um, channels 10.04 to 11.07 um | `make targets` |
 | bank outline | near square, 55% merged (about 50% base) | 104.00 x 103.95 um, 49.1% base as placed, 53.4% routed; 54.7% merged (trial patch) | `make targets`, runs/bank-discard-1 |
 | index outline | 3:2 at 53% | 103.25 x 69.66 um, 50.3% placed, 55.4% routed | `make targets`, runs/route-2 |
-| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions 0 DRC markers beyond the stock blocks' classes; top 12 on the clock trunk (M6.W.3, M7.W.3) in its first run, not yet run after the trunk rebuild | runs/route-2 |
+| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions 0 DRC markers beyond the stock blocks' classes; top 12 on the clock trunk (M6.W.3, M7.W.3) in its first run, 0 after the trunk rebuild (207 of 1,035 windows, as `signoff` samples them) | runs/route-2 |
 
 ## RTL freeze
 
