@@ -2054,6 +2054,23 @@ module bpu_tb;
     push_lookup({9'h0E0 + 9'(serial / 27), 7'(100 + serial % 27)}, 48'h0, history_for_rows(rows, 48'h0));
   endtask
 
+  // Shuffle each table's words 1 to 127, keeping word 0 for the port-holding lookups
+  task automatic shuffle_words(output logic [6:0] words [TABLES][128]);
+    logic [6:0] swap;
+    int other;
+    for (int t = 0; t < TABLES; t++) begin
+      for (int w = 0; w < 128; w++) begin
+        words[t][w] = 7'(w);
+      end
+      for (int w = 127; w > 1; w--) begin
+        other = int'($urandom_range(w, 1));
+        swap = words[t][w];
+        words[t][w] = words[t][other];
+        words[t][other] = swap;
+      end
+    end
+  endtask
+
   // Fill the queues of one half per table, then free entries by lookups of queued rows
   task automatic full_queue_phase(input int phase, input int depth, input int fill);
     localparam int TRIAL_RECORDS = 12;
@@ -2074,24 +2091,12 @@ module bpu_tb;
     int middle;
     int next;
     int offset;
-    logic [6:0] swap;
-    int other;
 
     // Draw distinct words per table, word 0 for the port-holding lookups
     epoch = 9'h0D0 + 9'(phase);
     pair_shift = fill % 2;
     records = fill + TRIAL_RECORDS;
-    for (int t = 0; t < TABLES; t++) begin
-      for (int w = 0; w < 128; w++) begin
-        words[t][w] = 7'(w);
-      end
-      for (int w = 127; w > 1; w--) begin
-        other = int'($urandom_range(w, 1));
-        swap = words[t][w];
-        words[t][w] = words[t][other];
-        words[t][other] = swap;
-      end
-    end
+    shuffle_words(words);
     for (int t = 0; t < TABLES; t++) begin
       half = (t + phase) % 2;
       stall_rows[8*t +: 8] = {7'd0, 1'(half)};
@@ -2203,26 +2208,14 @@ module bpu_tb;
     logic [6:0]   words [TABLES][128];
     logic [127:0] record_rows [128];
     logic [127:0] stall_rows;
-    logic [6:0]   swap;
     int queued [$];
     int serial;
     int half;
-    int other;
     int position;
 
     // Draw distinct words per table, word 0 for the port-holding lookups
     epoch = 9'h0D4 + 9'(phase);
-    for (int t = 0; t < TABLES; t++) begin
-      for (int w = 0; w < 128; w++) begin
-        words[t][w] = 7'(w);
-      end
-      for (int w = 127; w > 1; w--) begin
-        other = int'($urandom_range(w, 1));
-        swap = words[t][w];
-        words[t][w] = words[t][other];
-        words[t][other] = swap;
-      end
-    end
+    shuffle_words(words);
     for (int t = 0; t < TABLES; t++) begin
       half = (t + phase) % 2;
       stall_rows[8*t +: 8] = {7'd0, 1'(half)};

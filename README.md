@@ -4,7 +4,7 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top's first sign-off run failed only `drc`, on 12 markers of the clock trunk's wire width. Rebuilt with the trunk at a legal width, it passes `drc` and misses two marginal figures that passed before: 30 ps of setup at one scan output and the slew at two `tag_e2` registers (349 ps against 320). Its `power` and `ir` checks stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it.
+The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS, and both partitions pass every sign-off check in their own runs (`SIGNOFF PASS`). The top's first sign-off run failed only `drc`, on 12 markers of the clock trunk's wire width. Rebuilt with the trunk at a legal width, it passes `drc` and misses two marginal figures that passed before: 30 ps of setup at one scan output and the slew at two `tag_e2` registers (349 ps against 320). Its `power` and `ir` checks stay open because the locked top limits give the SRAMs a power figure that `signoff` refuses at a level whose SRAMs lie inside the partitions. A scratch copy of those limits without that key gives the top's drop at the bumps as 4.5% against 2.2%, so the top's grid needs another pass. Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it. The figures of runs/route-2 come from the flow of `c1755da` for the partitions and the first top, and of `6b4ed4d` for the top rebuilt with the new trunk width.
 
 ## Targets
 
