@@ -19,11 +19,13 @@ proc fail {text} {
 if {$revision ni {base merged}} {
   fail "revision $revision is neither base nor merged"
 }
-set bank_utilization [expr {$revision eq "base" ? {45 55} : {50 60}}]
+# Utilization windows around the specification's figures, counted at placement: about 50% for the base bank, 55% for
+# the merged bank (the outline is sized for it) and 53% for the index unit
+set bank_utilization [expr {$revision eq "base" ? {49 51} : {54 56}}]
 set targets [dict create \
   bpu_top   [dict create aspect {2.0 0.02} srams 0 estimate 9000] \
   bpu_bank  [dict create aspect {1.0 0.10} srams 8 estimate 20000 utilization $bank_utilization] \
-  bpu_index [dict create aspect {1.5 0.03} srams 6 estimate 19000 utilization {48 58}]]
+  bpu_index [dict create aspect {1.5 0.03} srams 6 estimate 19000 utilization {52 54}]]
 set slvt_limit 28.0
 set channel_limit 12.0
 set planned_cells 108000

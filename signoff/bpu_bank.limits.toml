@@ -32,3 +32,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
+
+# Outline frozen at RTL freeze: 104.004 x 103.950 um, near square, sized for 55% with the merged netlist
+[[goal]]
+figure = "die_area_um2"
+max = 10812

@@ -32,3 +32,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
+
+# Outline at 53% and 3:2: the placed base's cells, taps and SRAMs (3,432 um2) over 0.53 give a core of 6,476 um2,
+# which with the 1.08 um core margin is a die of about 101.3 x 67.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 6840

@@ -15,10 +15,6 @@ ir_drop_pct = 2.2
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Power assumed for every SRAM
-[power.macro_mw]
-fakeregfile_128x64 = 1.8
-
 # Longest bound on a crossing between clk and hclk or from an asynchronous reset
 [timing]
 max_delay_ns = 1.25
@@ -104,3 +100,8 @@ min = 800
 [[goal]]
 figure = "bench_trained_per_kcycle_loop"
 min = 900
+
+# Outline frozen at RTL freeze: 448.848 x 224.640 um, 2:1, four banks and three channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 100830
