@@ -33,13 +33,13 @@ TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell yosys -V 2>
 
 # Stages after synthesis in order, the database that each writes, and the one that each reads
 STAGES := floorplan pins macros taps pdn scan global_place stitch repair detail_place \
-  cts global_route detail_route fill final
+  cts global_route detail_route eco fill final
 RESULTS := 2_1_floorplan.odb 2_2_pins.odb 2_3_macros.odb 2_4_taps.odb 2_5_pdn.odb 2_floorplan.odb \
   3_1_global_place.odb 3_2_stitch.odb 3_3_repair.odb 3_place.odb \
-  4_cts.odb 5_1_global_route.odb 5_2_detail_route.odb 5_route.odb 6_final.odb
+  4_cts.odb 5_1_global_route.odb 5_2_detail_route.odb 5_3_eco.odb 5_route.odb 6_final.odb
 INPUTS := 1_synth.v $(RESULTS)
 PREVIOUS := synth $(STAGES)
-STEPS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+STEPS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 .PHONY: all place
 all: place
@@ -146,6 +146,40 @@ scan-shift-$(1): stitch-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 
+# Testbench on the RTL in RTL_DIR, every run that design.json lists, after the model's worked sequences of the
+# revision that the RTL carries. Signoff runs the same bench on rtl/; this target also serves RTL copies.
+BENCH_REVISION ?= base
+BENCH_DIR ?= $(BUILD_DIR)/bench
+BENCH_JOBS ?= 3
+bench_design = python3 -c 'import json, sys, functools; print(" ".join(functools.reduce(dict.get, sys.argv[1:], json.load(open("design.json")))))'
+BENCH_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell $(bench_design) files))
+BENCH_RUNS = $(shell $(bench_design) bench plusargs)
+
+.PHONY: bench
+bench:
+	python3 model/bpu_model.py --revision $(BENCH_REVISION) --rtl $(RTL_DIR) sequences
+	@mkdir -p $(BENCH_DIR)
+	@echo "Building the bench on $(RTL_DIR), log in $(BENCH_DIR)/build.log"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	  --x-assign unique --x-initial unique --top-module bpu_tb --Mdir $(BENCH_DIR)/obj -o bench \
+	  sim/fakeregfile_128x64.sv $(BENCH_RTL) tb/bpu_tb.sv > $(BENCH_DIR)/build.log 2>&1 || \
+	  { tail -20 $(BENCH_DIR)/build.log; echo "BENCH FAIL build on $(RTL_DIR)"; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$${run#+}.log; \
+	  start=$$(date +%s%3N); \
+	  timeout 300 $(BENCH_DIR)/obj/bench +verilator+seed+1 $$run +period_ns=1.25 > $$log 2>&1; \
+	  status=$$?; \
+	  milliseconds=$$(( $$(date +%s%3N) - start )); \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass $$run in $$milliseconds ms"; \
+	  else \
+	    echo "FAIL $$run in $$milliseconds ms, see $$log"; grep -m5 "ERROR" $$log; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "BENCH PASS on $(RTL_DIR)"; else echo "BENCH FAIL on $(RTL_DIR)"; fi; \
+	exit $$failed
+
 include ci.mk
 include eco.mk
 include targets.mk
@@ -158,7 +192,7 @@ signoff: final-bpu_top
 	for level in $(PARTITIONS) bpu_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory -k targets flat-timing clock-skew || failed=1; \
+	$(MAKE) --no-print-directory -k targets flat-timing clock-skew partition-drop || failed=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
 	done; \

@@ -34,7 +34,7 @@ define run_target_check
 	if [ $$status -ne 0 ] || ! tail -1 $(2) | grep -q "^$(4) PASS"; then failed=1; fi
 endef
 
-.PHONY: targets flat-timing clock-skew flat-placed targets-cases
+.PHONY: targets flat-timing clock-skew flat-placed targets-cases partition-drop
 
 # Cells, SLVT share, utilization, outlines and channels of every level
 targets:
@@ -102,3 +102,9 @@ targets-cases: flat-placed
 	  TARGETS_DIR=$(TARGETS_DIR)/cases SPEF_bpu_index=tests/cases/flat_unmatched.spef
 	grep -q "FLAT FAIL tests/cases/flat_unmatched.spef does not match the netlist" $(TARGETS_DIR)/cases/clock_skew_SS.log
 	@echo "targets-cases: every check failed on its bad input"
+
+# Worst static drop at each partition's supply pins, from the top's sign-off run
+partition-drop:
+	@failed=0; \
+	$(call run_target_check,python3,$(TARGETS_DIR)/partition_drop.log,python3 scripts/partition_drop.py $(BUILD_DIR)/signoff/bpu_top/ir,PARTITION DROP); \
+	exit $$failed

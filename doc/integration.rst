@@ -134,7 +134,8 @@ Scan
 ----
 
 The top has 25 scan chains, numbered as in Interface. Chain 4 alone holds the ``hclk`` registers, so no chain crosses a
-clock domain. In ``shift``,
+clock domain. Chains 0 to 8 (the top's and the index unit's) and ``scan_en`` have their ports on the west edge, and
+the four chains of each bank (9 to 24) on the north edge above that bank. In ``shift``,
 ``scan_en`` is 1 and both clocks run at 100 MHz. In ``func``, tie ``scan_en`` to 0. Chains are stitched in the layout
 flow, so the chain lengths come with the netlist of each revision.
 

@@ -39,7 +39,7 @@ set targets {
   }
   bpu_index {
     utilization {45 62}
-    aspect {0.6 0.72}
+    aspect {0.64 0.69}
     pins {
       {lookup_req_* north 0.0 1.0}
       {update_* north 0.0 1.0}
@@ -57,8 +57,8 @@ set targets {
     }
     routing M6
     sram_count 6
-    sram_region {0.0 0.0 0.6 1.0}
-    facing east
+    sram_region {0.0 0.0 0.9 0.55}
+    facing pairs
   }
   bpu_top {
     utilization {50 70}
@@ -72,7 +72,14 @@ set targets {
       {rows_tag* south 0.35 0.65}
       {retire_* east 0.0 0.5}
       {h* north 0.45 0.55}
-      {scan_* west 0.0 1.0}
+      {scan_en west 0.0 1.0}
+      {scan_*\[[0-8]\] west 0.0 1.0}
+      {scan_*\[9\] north 0.0 0.25}
+      {scan_*\[1[0-2]\] north 0.0 0.25}
+      {scan_*\[1[3-6]\] north 0.25 0.5}
+      {scan_*\[1[7-9]\] north 0.5 0.75}
+      {scan_*\[20\] north 0.5 0.75}
+      {scan_*\[2[1-4]\] north 0.75 1.0}
     }
     routing M7
     partitions {u_bank0 R0 u_bank1 R0 u_bank2 MY u_bank3 MY u_index R0}

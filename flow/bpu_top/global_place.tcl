@@ -137,6 +137,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "Found $port_registers registers at the retire, row and ready ports"
 
+# Put the registers that the index unit's outputs load directly beside those pins. Left to the placer, the request
+# tag's E2 registers stood far from u_index, and its output drivers could not hold the slew over that wire.
+set output_registers 0
+foreach iterm [[$block findInst $index_instance] getITerms] {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach register [loading_registers [$iterm getNet] 1] {
+    if {[dict exists $targets $register] || [dict exists $inside $register]} continue
+    dict set targets $register [lrange [$iterm getAvgXY] 1 2]
+    incr output_registers
+  }
+}
+puts "Found $output_registers registers loaded by $index_instance outputs"
+
 # Free spans of every row, less the taps and end caps already placed there and the fence
 set rows {}
 foreach row [$block getRows] {

@@ -69,9 +69,27 @@ set ahb_pins [concat hclk hresetn hsel hready [bus_bits htrans*] hwrite [bus_bit
   [bus_bits hwdata*] [bus_bits hrdata*] hreadyout hresp]
 place_edge_pins $ahb_pins north $mouth_west $mouth_east
 
-# Scan on the west edge, each chain's input beside its output
+# Put each bank's chains on the north edge straight above the bank's scan pins, so that they cross only the bank on M7.
+# On the west edge, the chains of u_bank3 crossed the die and missed the functional-mode output budget.
+set bank_chains {}
+foreach name $banks {
+  set pairs {}
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![string match scan_in* $pin] && ![string match scan_out* $pin]} continue
+    foreach bterm [$net getBTerms] {
+      lappend pairs [$bterm getName] $name $pin
+      lappend bank_chains [$bterm getName]
+    }
+  }
+  place_facing_pins $plan $pairs north
+}
+
+# Scan enable and the other chains on the west edge, each chain's input beside its output
 set scan_pins scan_en
 for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {"scan_in\[$chain\]" in $bank_chains} continue
   lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_edge_pins $scan_pins west 0.05 0.95
