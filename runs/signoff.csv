@@ -21,18 +21,18 @@ bpu_index,bench_trained_per_kcycle_busy,886.4
 bpu_index,bench_trained_per_kcycle_idle,1856.5
 bpu_index,bench_trained_per_kcycle_loop,1000.4
 bpu_index,bench_trained_per_kcycle_loop_entry,998.7
-bpu_index,cell_area_um2,2045.14
-bpu_index,core_area_um2,6823.44
-bpu_index,die_area_um2,7192.26
+bpu_index,cell_area_um2,2014.01
+bpu_index,core_area_um2,6463.96
+bpu_index,die_area_um2,6823.44
 bpu_index,excepted_endpoints,0
 bpu_index,exceptions,1
-bpu_index,hold_slack_ns,0.007261
+bpu_index,hold_slack_ns,0.011526
 bpu_index,period_ns,1.25
-bpu_index,power_mw,42.1138
-bpu_index,setup_slack_ns,0.085271
+bpu_index,power_mw,41.9937
+bpu_index,setup_slack_ns,0.038769
 bpu_index,synth_cells,10844
 bpu_index,timed_endpoints,12376
-bpu_index,wire_length_um,101031
+bpu_index,wire_length_um,100948
 bpu_top,bench_cycles,9049
 bpu_top,bench_trained_per_kcycle_busy,886.4
 bpu_top,bench_trained_per_kcycle_idle,1856.5
