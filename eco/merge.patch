@@ -1,14 +1,14 @@
 Update merging for the weight bank
 
-Two updates in one direction to one weight (row and slot) of a table half share a queue entry. The entry moves
-the weight by two with saturation and returns both credits at once on credit_return. A pair on one weight in one
-cycle takes one entry, and branch 0's update folds into the youngest queued entry of its weight when that entry
-holds one update in the same direction, even as it leaves for the read-modify-write. Opposite updates never share
-an entry, because a step and its reverse at +127 or -128 do not cancel. A discarded entry that holds two updates
-returns two credits and counts two on stat_discarded. The read-modify-write steps only the addressed lane. Apply
-from the repository root with patch -p1 to a copy of rtl/.
+Each queue entry of a table half holds up to two requests to one row, in any lanes. A request folds into the
+youngest entry of its row when that entry has room and holds no request to the same lane in the opposite direction,
+and that entry may be the one leaving for the read-modify-write in the same cycle. A last flag in every entry marks
+the youngest entry of its row, so no search for it is needed. The read-modify-write register holds an enable, a
+direction and a double step for each lane, loaded in the read cycle, and each of the eight lane adders takes a step
+of one or two. A write or a discard returns the credits of all of its requests at once, two at most. Apply from the
+repository root with patch -p1 to a copy of rtl/.
 
-diff -ru a/rtl/bpu_bank.sv b/rtl/bpu_bank.sv
+diff -ruN a/rtl/bpu_bank.sv b/rtl/bpu_bank.sv
 --- a/rtl/bpu_bank.sv
 +++ b/rtl/bpu_bank.sv
 @@ -36,7 +36,7 @@
@@ -29,7 +29,7 @@ diff -ru a/rtl/bpu_bank.sv b/rtl/bpu_bank.sv
  
        // Steer each branch to the half named by bit 0 of its row
        assign push_valid[0] = update_valid[0] & (update_row[8*j] == HALF);
-@@ -80,7 +80,7 @@
+@@ -80,14 +80,14 @@
          .discarded    (half_discarded[2*j+b])
        );
  
@@ -38,10 +38,18 @@ diff -ru a/rtl/bpu_bank.sv b/rtl/bpu_bank.sv
      end
  
      // Return the row through the half multiplexer
-diff -ru a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
+     assign rows_weight[64*j +: 64] = half_select ? half_data[1] : half_data[0];
+   end
+ 
+-  // Count the updates that the halves discarded
++  // Count the requests that the halves discarded
+   logic [4:0] discarded_sum;
+ 
+   always_comb begin
+diff -ruN a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
 --- a/rtl/bpu_table_half.sv
 +++ b/rtl/bpu_table_half.sv
-@@ -15,8 +15,8 @@
+@@ -15,43 +15,75 @@
    input  logic [5:0]  push_lane,
    input  logic [1:0]  push_taken,
    output logic [63:0] read_data,
@@ -52,270 +60,470 @@ diff -ru a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
  );
  
    logic       head_valid;
-@@ -24,6 +24,7 @@
+   logic       leave_valid;
    logic [6:0] leave_word;
-   logic [2:0] leave_lane;
-   logic       leave_taken;
-+  logic       leave_double;
+-  logic [2:0] leave_lane;
+-  logic       leave_taken;
++  logic [2:0] leave_first_lane;
++  logic       leave_first_taken;
++  logic       leave_second_valid;
++  logic [2:0] leave_second_lane;
++  logic       leave_second_taken;
    logic       discard;
++  logic       head_double;
  
    // Queue and read-port arbiter
-@@ -44,6 +45,7 @@
-     .leave_word   (leave_word),
-     .leave_lane   (leave_lane),
-     .leave_taken  (leave_taken),
-+    .leave_double (leave_double),
-     .discard      (discard)
+   bpu_update_queue #(
+     .DEPTH (UPDATE_QUEUE_DEPTH)
+   ) u_queue (
+-    .clk          (clk),
+-    .rst_n        (rst_n),
+-    .scan_en      (scan_en),
+-    .push_valid   (push_valid),
+-    .push_word    (push_word),
+-    .push_lane    (push_lane),
+-    .push_taken   (push_taken),
+-    .lookup_valid (lookup_valid),
+-    .lookup_word  (lookup_word),
+-    .head_valid   (head_valid),
+-    .leave_valid  (leave_valid),
+-    .leave_word   (leave_word),
+-    .leave_lane   (leave_lane),
+-    .leave_taken  (leave_taken),
+-    .discard      (discard)
++    .clk                (clk),
++    .rst_n              (rst_n),
++    .scan_en            (scan_en),
++    .push_valid         (push_valid),
++    .push_word          (push_word),
++    .push_lane          (push_lane),
++    .push_taken         (push_taken),
++    .lookup_valid       (lookup_valid),
++    .lookup_word        (lookup_word),
++    .head_valid         (head_valid),
++    .leave_valid        (leave_valid),
++    .leave_word         (leave_word),
++    .leave_first_lane   (leave_first_lane),
++    .leave_first_taken  (leave_first_taken),
++    .leave_second_valid (leave_second_valid),
++    .leave_second_lane  (leave_second_lane),
++    .leave_second_taken (leave_second_taken),
++    .discard            (discard),
++    .head_double        (head_double)
    );
  
-@@ -52,6 +54,7 @@
++  // Spread the leaving operation's requests over the lanes
++  logic [7:0] leave_enable;
++  logic [7:0] leave_taken;
++  logic [7:0] leave_double;
++
++  for (genvar s = 0; s < 8; s++) begin : g_request
++    logic first_here;
++    logic second_here;
++
++    assign first_here      = (leave_first_lane == 3'(s));
++    assign second_here     = leave_second_valid & (leave_second_lane == 3'(s));
++    assign leave_enable[s] = first_here | second_here;
++    assign leave_taken[s]  = first_here ? leave_first_taken : leave_second_taken;
++    assign leave_double[s] = first_here & second_here;
++  end
++
++  // Check that two requests on one lane of an operation have one direction
++  always @(posedge clk) begin
++    if (rst_n && leave_valid && leave_second_valid && leave_second_lane == leave_first_lane) begin
++      assert (leave_second_taken == leave_first_taken);
++    end
++  end
++
+   // Read-modify-write register
+   logic       rmw_valid;
    logic [6:0] rmw_word;
-   logic [2:0] rmw_lane;
-   logic       rmw_taken;
-+  logic       rmw_double;
+-  logic [2:0] rmw_lane;
+-  logic       rmw_taken;
++  logic [7:0] lane_enable;
++  logic [7:0] lane_taken;
++  logic [7:0] lane_double;
    logic       forward_select;
    logic       rmw_clock;
  
-@@ -75,20 +78,21 @@
+@@ -73,22 +105,32 @@
+   // Decide forwarding a cycle early, against the update now being written
+   always_ff @(posedge rmw_clock) begin
      rmw_word       <= leave_word;
-     rmw_lane       <= leave_lane;
-     rmw_taken      <= leave_taken;
-+    rmw_double     <= leave_double;
+-    rmw_lane       <= leave_lane;
+-    rmw_taken      <= leave_taken;
++    lane_enable    <= leave_enable;
++    lane_taken     <= leave_taken;
++    lane_double    <= leave_double;
      forward_select <= rmw_valid & (leave_word == rmw_word);
    end
  
 -  // Report a discard
-+  // Report a discard, as two for a double update
++  // Count the requests of the operation or of the discarded head
++  logic [1:0] credit_count;
++  logic       two_requests;
++  logic       one_request;
++
++  assign two_requests = (leave_valid & leave_second_valid) | (discard & head_double);
++  assign one_request  = (leave_valid & !leave_second_valid) | (discard & !head_double);
++
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      discarded <= 1'b0;
-+      discarded <= 2'b00;
++      credit_count <= 2'd0;
++      discarded    <= 2'd0;
      end else begin
 -      discarded <= discard;
-+      discarded <= {2{discard}} & {leave_double, !leave_double};
++      credit_count <= {two_requests, one_request};
++      discarded    <= {discard & head_double, discard & !head_double};
      end
    end
  
 -  // Return the credit of the entry that left or was discarded
 -  assign credit = rmw_valid | discarded;
-+  // Return one credit, or two for a double update, for the entry that left or was discarded
-+  assign credit = {rmw_valid & rmw_double, rmw_valid & !rmw_double} | discarded;
++  // Return the credits of the entry that left or was discarded
++  assign credit = credit_count;
  
    // Take the row just written when the SRAM still returns the old one
    logic [63:0] forward_row;
-@@ -96,28 +100,29 @@
+@@ -96,28 +138,27 @@
  
    assign source_row = forward_select ? forward_row : read_data;
  
 -  // Step all eight lanes, saturating at +127 and -128
-+  // Step the update's lane by one or two, saturating at +127 and -128
-+  logic [7:0]  weight;
-   logic [7:0]  limit;
-   logic [7:0]  step;
--  logic [63:0] stepped_row;
-+  logic        saturated;
-+  logic [7:0]  stepped;
-   logic [7:0]  lane_select;
+-  logic [7:0]  limit;
+-  logic [7:0]  step;
++  // Step every enabled lane by one or two, saturating at +127 and -128
+   logic [63:0] stepped_row;
+-  logic [7:0]  lane_select;
    logic [63:0] written_row;
-+  logic [63:0] write_data;
  
-+  assign weight      = source_row[8*rmw_lane +: 8];
-   assign limit       = rmw_taken ? 8'h7f : 8'h80;
+-  assign limit       = rmw_taken ? 8'h7f : 8'h80;
 -  assign step        = rmw_taken ? 8'h01 : 8'hff;
-+  assign step        = rmw_taken ? {6'b000000, rmw_double, !rmw_double} : {7'b1111111, !rmw_double};
-   assign lane_select = 8'b1 << rmw_lane;
- 
--  for (genvar s = 0; s < 8; s++) begin : g_lane
--    logic [7:0] weight;
--    logic       saturated;
+-  assign lane_select = 8'b1 << rmw_lane;
 -
+   for (genvar s = 0; s < 8; s++) begin : g_lane
+     logic [7:0] weight;
++    logic [7:0] limit;
++    logic [7:0] step;
+     logic       saturated;
+ 
 -    assign weight    = source_row[8*s +: 8];
 -    assign saturated = (weight == limit);
-+  // Saturate a double step one short of the limit as well
-+  assign saturated = (weight[7:1] == limit[7:1]) & (rmw_double | (weight[0] == limit[0]));
-+  assign stepped   = saturated ? limit : weight + step;
++    assign weight = source_row[8*s +: 8];
++    assign limit  = lane_taken[s] ? 8'h7f : 8'h80;
++    assign step   = lane_taken[s] ? {6'b000000, lane_double[s], !lane_double[s]} : {7'b1111111, !lane_double[s]};
++
++    // Saturate a double step one short of the limit as well
++    assign saturated = (weight[7:1] == limit[7:1]) & (lane_double[s] | (weight[0] == limit[0]));
  
--    // Write zero during the sweep, folded into the saturation select
+     // Write zero during the sweep, folded into the saturation select
 -    assign stepped_row[8*s +: 8] = ({8{!sweep_active & saturated}} & weight)
--                                 | ({8{!sweep_active & !saturated}} & (weight + step));
++    assign stepped_row[8*s +: 8] = ({8{!sweep_active & saturated}} & limit)
+                                  | ({8{!sweep_active & !saturated}} & (weight + step));
 -    assign written_row[8*s +: 8] = lane_select[s] ? stepped_row[8*s +: 8] : weight;
-+  // Write the stepped weight to every lane under the lane mask, or zero during the sweep
-+  for (genvar s = 0; s < 8; s++) begin : g_lane
-+    assign write_data[8*s +: 8]  = {8{!sweep_active}} & stepped;
-+    assign written_row[8*s +: 8] = lane_select[s] ? stepped : source_row[8*s +: 8];
++    assign written_row[8*s +: 8] = lane_enable[s] ? stepped_row[8*s +: 8] : weight;
    end
  
    // Keep the written row for the next update
-@@ -154,7 +159,7 @@
-     .read_data     (read_data),
-     .write_enable  (write_enable),
-     .write_address (write_address),
--    .write_data    (stepped_row),
-+    .write_data    (write_data),
-     .write_mask    (write_mask)
-   );
+@@ -134,7 +175,8 @@
+     forward_row <= written_row;
+   end
  
-diff -ru a/rtl/bpu_update_queue.sv b/rtl/bpu_update_queue.sv
+-  // Share the write port between the sweep and the update
++  // Share the write port between the sweep and the update.
++  // The lane enables hold their last operation while the register is idle, so rmw_valid qualifies the mask.
+   logic        write_enable;
+   logic [6:0]  write_address;
+   logic [63:0] write_mask;
+@@ -143,7 +185,7 @@
+   assign write_address = sweep_active ? sweep_word : rmw_word;
+ 
+   for (genvar s = 0; s < 8; s++) begin : g_mask
+-    assign write_mask[8*s +: 8] = {8{sweep_active | lane_select[s]}};
++    assign write_mask[8*s +: 8] = {8{sweep_active | (rmw_valid & lane_enable[s])}};
+   end
+ 
+   // Read for the lookup first, else for the oldest update
+diff -ruN a/rtl/bpu_update_queue.sv b/rtl/bpu_update_queue.sv
 --- a/rtl/bpu_update_queue.sv
 +++ b/rtl/bpu_update_queue.sv
-@@ -17,6 +17,7 @@
+@@ -15,41 +15,51 @@
+   output logic        head_valid,
+   output logic        leave_valid,
    output logic [6:0]  leave_word,
-   output logic [2:0]  leave_lane,
-   output logic        leave_taken,
-+  output logic        leave_double,
-   output logic        discard
+-  output logic [2:0]  leave_lane,
+-  output logic        leave_taken,
+-  output logic        discard
++  output logic [2:0]  leave_first_lane,
++  output logic        leave_first_taken,
++  output logic        leave_second_valid,
++  output logic [2:0]  leave_second_lane,
++  output logic        leave_second_taken,
++  output logic        discard,
++  output logic        head_double
  );
  
-@@ -29,6 +30,8 @@
+-  // Queued update
++  // Word and first request of an entry
+   typedef struct packed {
+     logic [6:0] word;
+-    logic [2:0] lane;
+-    logic       taken;
+-  } update_t;
+-
+-  logic    [DEPTH-1:0] entry_valid;
+-  update_t [DEPTH-1:0] entry;
+-  logic    [DEPTH-1:0] tail;
+-  logic    [DEPTH-1:0] match;
+-  logic    [DEPTH-1:0] match_prefix;
+-  logic    [DEPTH-1:0] oldest;
+-  logic    [DEPTH-1:0] shift;
+-  update_t             found;
+-
+-  // Order this cycle's pushes, branch 0 first
+-  logic    first_valid;
+-  logic    second_valid;
+-  update_t branch0;
+-  update_t branch1;
+-  update_t first_entry;
+-  update_t second_entry;
+-
+-  assign branch0      = {push_word[6:0], push_lane[2:0], push_taken[0]};
+-  assign branch1      = {push_word[13:7], push_lane[5:3], push_taken[1]};
+-  assign first_valid  = push_valid[0] | push_valid[1];
+-  assign second_valid = push_valid[0] & push_valid[1];
+-  assign first_entry  = push_valid[0] ? branch0 : branch1;
+-  assign second_entry = branch1;
++    logic [2:0] first_lane;
++    logic       first_taken;
++  } entry_t;
++
++  // Second request of an entry, and whether the entry is the youngest of its word
++  typedef struct packed {
++    logic       second_valid;
++    logic [2:0] second_lane;
++    logic       second_taken;
++    logic       last;
++  } merge_t;
++
++  logic   [DEPTH-1:0] entry_valid;
++  entry_t [DEPTH-1:0] entry;
++  merge_t [DEPTH-1:0] merge;
++  logic   [DEPTH-1:0] tail;
++  logic   [DEPTH-1:0] match;
++  logic   [DEPTH-1:0] match_prefix;
++  logic   [DEPTH-1:0] oldest;
++  logic   [DEPTH-1:0] shift;
++  entry_t             found;
++  merge_t             found_merge;
++
++  // Split the pushes, branch 0 the older
++  logic [6:0] branch_word [2];
++  logic [2:0] branch_lane [2];
++  logic       branch_taken [2];
++
++  for (genvar b = 0; b < 2; b++) begin : g_branch
++    assign branch_word[b]  = push_word[7*b +: 7];
++    assign branch_lane[b]  = push_lane[3*b +: 3];
++    assign branch_taken[b] = push_taken[b];
++  end
  
-   logic    [DEPTH-1:0] entry_valid;
-   update_t [DEPTH-1:0] entry;
-+  logic    [DEPTH-1:0] entry_double;
-+  logic    [DEPTH-1:0] folded_double;
-   logic    [DEPTH-1:0] tail;
-   logic    [DEPTH-1:0] match;
-   logic    [DEPTH-1:0] match_prefix;
-@@ -51,6 +54,58 @@
-   assign first_entry  = push_valid[0] ? branch0 : branch1;
-   assign second_entry = branch1;
- 
-+  // Pair two pushes to one weight in one direction, so that they share an entry
-+  logic pair;
-+
-+  assign pair = second_valid & (branch0 == branch1);
-+
-+  // Find the youngest entry of branch 0's weight, which takes the push when it is single and in the same direction.
-+  // An older entry never takes it, because a step moved ahead of one in the other direction can change saturation.
-+  localparam int LEVELS = $clog2(DEPTH);
-+
-+  logic             fold_valid;
-+  logic [DEPTH-1:0] weight_match;
-+  logic [DEPTH-1:0] younger [LEVELS+1];
-+  logic [DEPTH-1:0] fold;
-+
-+  assign fold_valid = push_valid[0] & !pair;
-+
-+  for (genvar i = 0; i < DEPTH; i++) begin : g_weight
-+    assign weight_match[i] = entry_valid[i] & ~|({entry[i].word, entry[i].lane} ^ {branch0.word, branch0.lane});
-+  end
-+
-+  // Mark every entry that has a match above it, as a suffix OR in log2(DEPTH) levels
-+  assign younger[0] = {1'b0, weight_match[DEPTH-1:1]};
-+  for (genvar l = 0; l < LEVELS; l++) begin : g_younger_level
-+    for (genvar i = 0; i < DEPTH; i++) begin : g_younger_bit
-+      if (i + (1 << l) < DEPTH) begin : g_merge
-+        assign younger[l+1][i] = younger[l][i] | younger[l][i + (1 << l)];
-+      end else begin : g_keep
-+        assign younger[l+1][i] = younger[l][i];
-+      end
-+    end
-+  end
-+
-+  for (genvar i = 0; i < DEPTH; i++) begin : g_fold
-+    assign fold[i] = weight_match[i] & !younger[LEVELS][i]
-+                   & (fold_valid & (entry[i].taken == branch0.taken) & !entry_double[i]);
-+  end
-+
-+  assign folded_double = entry_double | fold;
-+
-+  // Queue the pushes that did not fold, in order
-+  logic    first_new;
-+  logic    second_new;
-+  logic    add_first_valid;
-+  logic    add_second_valid;
-+  update_t add_first;
-+
-+  assign first_new        = first_valid & !(|fold);
-+  assign second_new       = second_valid & !pair;
-+  assign add_first_valid  = first_new | second_new;
-+  assign add_second_valid = first_new & second_new;
-+  assign add_first        = first_new ? first_entry : second_entry;
-+
    // Find the first free entry
    assign tail[0] = !entry_valid[0];
-   for (genvar i = 1; i < DEPTH; i++) begin : g_tail
-@@ -85,8 +140,6 @@
-   assign discard = blocked & starved;
- 
-   // Mark the oldest match and every entry above it, as a prefix OR in log2(DEPTH) levels
--  localparam int LEVELS = $clog2(DEPTH);
--
-   logic [DEPTH-1:0] prefix [LEVELS+1];
- 
-   // Count a discard as a match at the head, so that every entry shifts down
-@@ -108,11 +161,15 @@
+@@ -108,38 +118,154 @@
    // Shift down from the leaving entry, or from the head when no lookup reads this half
    assign shift = lookup_valid ? match_prefix : {DEPTH{entry_valid[0]}};
  
--  // Select the oldest match
-+  // Select the oldest match, with a fold made this cycle
-+  logic found_double;
++  // Find the fold targets of each push: the youngest entry of its word, if it has room.
++  // A starved head is never a target. It leaves in this cycle whether or not it is discarded, and the registered
++  // flag keeps the lookup compare out of the fold logic, at the cost of a rare missed fold.
++  logic [DEPTH-1:0] open;
++  logic [DEPTH-1:0] row_match [2];
++  logic [DEPTH-1:0] room [2];
++  logic [DEPTH-1:0] target [2];
++  logic [DEPTH-1:0] fold [2];
++  logic             same;
++  logic [1:0]       create;
++  logic             join_pair;
++  logic [DEPTH-1:0] clear;
 +
++  assign open = {{(DEPTH-1){1'b1}}, !starved};
++
++  for (genvar b = 0; b < 2; b++) begin : g_target
++    for (genvar i = 0; i < DEPTH; i++) begin : g_entry_target
++      logic opposite;
++
++      assign opposite        = (entry[i].first_lane == branch_lane[b]) & (entry[i].first_taken != branch_taken[b]);
++      assign row_match[b][i] = entry_valid[i] & (entry[i].word == branch_word[b]);
++      assign room[b][i]      = !merge[i].second_valid & !opposite;
++      assign target[b][i]    = row_match[b][i] & merge[i].last & open[i];
++    end
++  end
++
++  // Fold branch 0 first, then branch 1, which may join the entry that branch 0 makes
++  assign same      = push_valid[0] & push_valid[1] & (branch_word[0] == branch_word[1]);
++  assign fold[0]   = {DEPTH{push_valid[0]}} & target[0] & room[0];
++  assign create[0] = push_valid[0] & !(|fold[0]);
++  assign join_pair = same & create[0] & !((branch_lane[0] == branch_lane[1]) & (branch_taken[0] != branch_taken[1]));
++  assign fold[1]   = {DEPTH{push_valid[1] & !same}} & target[1] & room[1];
++  assign create[1] = push_valid[1] & !(|fold[1]) & !join_pair;
++
++  // Pass last to a new entry of the word
++  assign clear = (target[0] & {DEPTH{create[0]}}) | (target[1] & {DEPTH{create[1]}});
++
++  // Apply this cycle's folds and clears to every entry.
++  // The second request is taken from a push whenever the entry has none, because second_valid qualifies it.
++  merge_t [DEPTH-1:0] folded;
++
++  for (genvar i = 0; i < DEPTH; i++) begin : g_folded
++    assign folded[i].second_valid = merge[i].second_valid | fold[0][i] | fold[1][i];
++    assign folded[i].second_lane  = merge[i].second_valid ? merge[i].second_lane : (fold[1][i] ? branch_lane[1] : branch_lane[0]);
++    assign folded[i].second_taken = merge[i].second_valid ? merge[i].second_taken : (fold[1][i] ? branch_taken[1] : branch_taken[0]);
++    assign folded[i].last         = merge[i].last & !clear[i];
++  end
++
++  // Order the new entries, branch 0 first
++  logic   add_first_valid;
++  logic   add_second_valid;
++  entry_t first_entry;
++  merge_t first_merge;
++  entry_t second_entry;
++  merge_t second_merge;
++
++  assign add_first_valid  = create[0] | create[1];
++  assign add_second_valid = create[0] & create[1];
++
++  assign first_entry.word         = create[0] ? branch_word[0] : branch_word[1];
++  assign first_entry.first_lane   = create[0] ? branch_lane[0] : branch_lane[1];
++  assign first_entry.first_taken  = create[0] ? branch_taken[0] : branch_taken[1];
++  assign first_merge.second_valid = create[0] & join_pair;
++  assign first_merge.second_lane  = branch_lane[1];
++  assign first_merge.second_taken = branch_taken[1];
++  assign first_merge.last         = !(create[0] & same & create[1]);
++
++  assign second_entry.word         = branch_word[1];
++  assign second_entry.first_lane   = branch_lane[1];
++  assign second_entry.first_taken  = branch_taken[1];
++  assign second_merge.second_valid = 1'b0;
++  assign second_merge.second_lane  = branch_lane[1];
++  assign second_merge.second_taken = branch_taken[1];
++  assign second_merge.last         = 1'b1;
++
+   // Select the oldest match
    always_comb begin
 -    found = '0;
-+    found        = '0;
-+    found_double = 1'b0;
++    found       = '0;
++    found_merge = '0;
      for (int i = 0; i < DEPTH; i++) begin
 -      found = found | (oldest[i] ? entry[i] : '0);
-+      found        = found | (oldest[i] ? entry[i] : '0);
-+      found_double = found_double | (oldest[i] & folded_double[i]);
++      found       = found | (oldest[i] ? entry[i] : '0);
++      found_merge = found_merge | (oldest[i] ? merge[i] : '0);
      end
    end
  
-@@ -123,23 +180,30 @@
-   assign leave_lane  = lookup_valid ? found.lane : entry[0].lane;
-   assign leave_taken = lookup_valid ? found.taken : entry[0].taken;
- 
-+  // Take the head's double mark when the head is discarded
-+  assign leave_double = (lookup_valid & !discard) ? found_double : folded_double[0];
+   // Release one entry to the read-modify-write
++  entry_t leaving;
++  merge_t leaving_merge;
 +
++  assign leaving       = lookup_valid ? found : entry[0];
++  assign leaving_merge = lookup_valid ? found_merge : merge[0];
++
+   assign head_valid  = entry_valid[0];
+   assign leave_valid = lookup_valid ? (match_prefix[DEPTH-1] & !discard) : entry_valid[0];
+   assign leave_word  = lookup_valid ? lookup_word : entry[0].word;
+-  assign leave_lane  = lookup_valid ? found.lane : entry[0].lane;
+-  assign leave_taken = lookup_valid ? found.taken : entry[0].taken;
++
++  // Add a push that joins the leaving entry as its second request
++  logic [1:0] join_leaving;
++
++  for (genvar b = 0; b < 2; b++) begin : g_join
++    assign join_leaving[b] = lookup_valid ? |(fold[b] & oldest) : fold[b][0];
++  end
++
++  assign leave_first_lane   = leaving.first_lane;
++  assign leave_first_taken  = leaving.first_taken;
++  assign leave_second_valid = leaving_merge.second_valid | (|join_leaving);
++  assign leave_second_lane  = ({3{join_leaving[0]}} & branch_lane[0])
++                            | ({3{join_leaving[1]}} & branch_lane[1])
++                            | ({3{leaving_merge.second_valid}} & leaving_merge.second_lane);
++  assign leave_second_taken = (join_leaving[0] & branch_taken[0])
++                            | (join_leaving[1] & branch_taken[1])
++                            | (leaving_merge.second_valid & leaving_merge.second_taken);
++
++  // Report the request count of the head for a discard
++  assign head_double = merge[0].second_valid;
++
++  // Second requests and last flags, which a fold changes without a load, on one clock gate for the queue
++  logic merge_clock;
++
++  bpu_clock_gate u_merge_gate (
++    .clk       (clk),
++    .enable    ((|push_valid) | shift[DEPTH-1] | !rst_n),
++    .scan_en   (scan_en),
++    .gated_clk (merge_clock)
++  );
+ 
    // Entries, each on its own clock gate
    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-     logic    tail_below;
-     logic    above_valid;
-     update_t above_entry;
-+    logic    above_double;
-     logic    hold_load;
-     logic    shift_load;
-+    logic    hold_valid;
-     logic    shift_valid;
-     logic    take_above;
-     logic    take_first;
-     logic    take_second;
-+    logic    take_self;
-     logic    load;
-     logic    next_valid;
-     update_t next_entry;
-     logic    entry_clock;
-     logic    valid_q;
-     update_t entry_q;
-+    logic    double_q;
+-    logic    tail_below;
+-    logic    above_valid;
+-    update_t above_entry;
+-    logic    hold_load;
+-    logic    shift_load;
+-    logic    shift_valid;
+-    logic    take_above;
+-    logic    take_first;
+-    logic    take_second;
+-    logic    load;
+-    logic    next_valid;
+-    update_t next_entry;
+-    logic    entry_clock;
+-    logic    valid_q;
+-    update_t entry_q;
++    logic   tail_below;
++    logic   above_valid;
++    entry_t above_entry;
++    merge_t above_merge;
++    logic   hold_load;
++    logic   shift_load;
++    logic   hold_valid;
++    logic   shift_valid;
++    logic   take_above;
++    logic   take_first;
++    logic   take_second;
++    logic   take_self;
++    logic   load;
++    logic   next_valid;
++    entry_t next_entry;
++    merge_t next_merge;
++    logic   entry_clock;
++    logic   valid_q;
++    entry_t entry_q;
++    merge_t merge_q;
  
      if (i == 0) begin : g_bottom
        assign tail_below = 1'b0;
-@@ -148,26 +212,31 @@
-     end
- 
+@@ -150,25 +276,34 @@
      if (i == DEPTH - 1) begin : g_top
--      assign above_valid = 1'b0;
--      assign above_entry = '0;
-+      assign above_valid  = 1'b0;
-+      assign above_entry  = '0;
-+      assign above_double = 1'b0;
+       assign above_valid = 1'b0;
+       assign above_entry = '0;
++      assign above_merge = '0;
      end else begin : g_lower
--      assign above_valid = entry_valid[i+1];
--      assign above_entry = entry[i+1];
-+      assign above_valid  = entry_valid[i+1];
-+      assign above_entry  = entry[i+1];
-+      assign above_double = folded_double[i+1];
+       assign above_valid = entry_valid[i+1];
+       assign above_entry = entry[i+1];
++      assign above_merge = folded[i+1];
      end
  
 -    // Load a push at the tail, or the entry above when an entry at or below leaves
+-    assign hold_load   = (tail[i] & first_valid) | (tail_below & second_valid);
+-    assign shift_load  = entry_valid[i] | (tail[i] & second_valid);
+-    assign shift_valid = above_valid | (entry_valid[i] & first_valid) | (tail[i] & second_valid);
 +    // Load the tail on any push, or the entry above when an entry at or below leaves.
 +    // Whether a push takes an entry is known late, so it steers the valid bit and not the clock gate.
-     assign hold_load   = (tail[i] & first_valid) | (tail_below & second_valid);
-     assign shift_load  = entry_valid[i] | (tail[i] & second_valid);
--    assign shift_valid = above_valid | (entry_valid[i] & first_valid) | (tail[i] & second_valid);
++    assign hold_load   = (tail[i] & (|push_valid)) | (tail_below & (&push_valid));
++    assign shift_load  = entry_valid[i] | (tail[i] & (&push_valid));
 +    assign hold_valid  = entry_valid[i] | (tail[i] & add_first_valid) | (tail_below & add_second_valid);
 +    assign shift_valid = above_valid | (entry_valid[i] & add_first_valid) | (tail[i] & add_second_valid);
      assign load        = shift[i] ? shift_load : hold_load;
@@ -326,27 +534,54 @@ diff -ru a/rtl/bpu_update_queue.sv b/rtl/bpu_update_queue.sv
      assign take_above  = shift[i] & above_valid;
      assign take_first  = shift[i] ? (entry_valid[i] & !above_valid) : tail[i];
      assign take_second = shift[i] ? tail[i] : tail_below;
-+    assign take_self   = !shift[i] & entry_valid[i];
-     assign next_entry  = ({$bits(update_t){take_above}} & above_entry)
+-    assign next_entry  = ({$bits(update_t){take_above}} & above_entry)
 -                       | ({$bits(update_t){take_first}} & first_entry)
-+                       | ({$bits(update_t){take_first}} & add_first)
-                        | ({$bits(update_t){take_second}} & second_entry);
+-                       | ({$bits(update_t){take_second}} & second_entry);
++    assign take_self   = !shift[i] & entry_valid[i];
++    assign next_entry  = ({$bits(entry_t){take_above}} & above_entry)
++                       | ({$bits(entry_t){take_first}} & first_entry)
++                       | ({$bits(entry_t){take_second}} & second_entry);
++    assign next_merge  = ({$bits(merge_t){take_above}} & above_merge)
++                       | ({$bits(merge_t){take_self}} & folded[i])
++                       | ({$bits(merge_t){take_first}} & first_merge)
++                       | ({$bits(merge_t){take_second}} & second_merge);
  
      bpu_clock_gate u_entry_gate (
-@@ -189,8 +258,14 @@
+       .clk       (clk),
+@@ -189,8 +324,36 @@
        entry_q <= next_entry;
      end
  
--    assign entry_valid[i] = valid_q;
--    assign entry[i]       = entry_q;
-+    // Keep the double mark on the free-running clock, because a fold sets it without a load
-+    always_ff @(posedge clk) begin
-+      double_q <= (take_above & above_double) | (take_first & pair) | (take_self & folded_double[i]);
++    always_ff @(posedge merge_clock) begin
++      merge_q <= next_merge;
 +    end
 +
-+    assign entry_valid[i]  = valid_q;
-+    assign entry[i]        = entry_q;
-+    assign entry_double[i] = double_q;
+     assign entry_valid[i] = valid_q;
+     assign entry[i]       = entry_q;
++    assign merge[i]       = merge_q;
++  end
++
++  // Check that exactly one entry of each queued word is marked last, and that no lane of an entry holds both
++  // directions
++  function automatic int last_count(input logic [6:0] word);
++    last_count = 0;
++    for (int j = 0; j < DEPTH; j++) begin
++      if (entry_valid[j] && entry[j].word == word && merge[j].last) begin
++        last_count = last_count + 1;
++      end
++    end
++  endfunction
++
++  always @(posedge clk) begin
++    if (rst_n) begin
++      for (int i = 0; i < DEPTH; i++) begin
++        if (entry_valid[i]) begin
++          assert (last_count(entry[i].word) == 1);
++          assert (!merge[i].second_valid || merge[i].second_lane != entry[i].first_lane
++                  || merge[i].second_taken == entry[i].first_taken);
++        end
++      end
++    end
    end
  
  endmodule
