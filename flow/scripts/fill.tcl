@@ -1,7 +1,7 @@
 # Filler cells
 
 source flow/scripts/stage.tcl
-open_stage 5_2_detail_route.odb
+open_stage 5_3_eco.odb
 
 # Fill every gap in the rows, so that wells and rails run through
 filler_placement $::env(FILL_CELLS)
