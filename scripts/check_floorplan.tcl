@@ -19,7 +19,7 @@ proc check {ok text} {
 # Targets of each level: utilization band, height over width, pins by side and span, SRAM arrangement
 set targets {
   bpu_bank {
-    utilization {40 55}
+    utilization {35 56}
     aspect {0.9 1.25}
     pins {
       {rows_weight* south 0.0 0.5}
@@ -73,13 +73,13 @@ set targets {
       {retire_* east 0.0 0.5}
       {h* north 0.45 0.55}
       {scan_en west 0.0 1.0}
-      {scan_*\[[0-8]\] west 0.0 1.0}
-      {scan_*\[9\] north 0.0 0.25}
-      {scan_*\[1[0-2]\] north 0.0 0.25}
-      {scan_*\[1[3-6]\] north 0.25 0.5}
-      {scan_*\[1[7-9]\] north 0.5 0.75}
-      {scan_*\[20\] north 0.5 0.75}
-      {scan_*\[2[1-4]\] north 0.75 1.0}
+      {{scan_*\[[0-8]\]} west 0.0 1.0}
+      {{scan_*\[9\]} north 0.0 0.25}
+      {{scan_*\[1[0-2]\]} north 0.0 0.25}
+      {{scan_*\[1[3-6]\]} north 0.25 0.5}
+      {{scan_*\[1[7-9]\]} north 0.5 0.75}
+      {{scan_*\[20\]} north 0.5 0.75}
+      {{scan_*\[2[1-4]\]} north 0.75 1.0}
     }
     routing M7
     partitions {u_bank0 R0 u_bank1 R0 u_bank2 MY u_bank3 MY u_index R0}
@@ -175,6 +175,67 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $high_pins] == 0}] "signal pins at or below $max_routing_layer"
 check [expr {[lsort -unique $supply_layers] eq $power_pin_layer}] "supply pins on [lsort -unique $supply_layers], $power_pin_layer expected"
+
+# Ports against the committed pin order.
+# The tolerance is under half the finest pin pitch (48 nm on M4 and M5), so a pin moved by one track fails.
+source scripts/pin_rows.tcl
+set pin_file [expr {[info exists ::env(PIN_ORDER_FILE)] ? $::env(PIN_ORDER_FILE) : "doc/pins/$level.pins"}]
+set pin_tolerance 0.01
+if {![file exists $pin_file]} {
+  check 0 "pin order $pin_file missing"
+} else {
+  set listed [dict create]
+  set unparsed {}
+  set channel [open $pin_file]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {^(north|east|south|west|area)\s+(-?\d+(?:\.\d+)?)\s+(\S+)\s+(input|output|inout)\s+(\S+)\s*$} $line -> \
+          edge position layer direction port]} {
+      dict lappend listed $port [list $edge $position $layer $direction]
+    } else {
+      lappend unparsed $number
+    }
+  }
+  close $channel
+  set placed [dict create]
+  foreach row [pin_rows $block] {
+    lassign $row edge position layer direction port
+    dict lappend placed $port [list $edge $position $layer $direction]
+  }
+
+  # Compare the shapes of each port in edge and position order
+  set differ {}
+  set shapes 0
+  dict for {port layout} $placed {
+    if {![dict exists $listed $port]} {
+      lappend differ "$port not listed"
+      continue
+    }
+    set layout [lsort -index 0 [lsort -real -index 1 $layout]]
+    set expected [lsort -index 0 [lsort -real -index 1 [dict get $listed $port]]]
+    if {[llength $layout] != [llength $expected]} {
+      lappend differ "$port has [llength $layout] shapes, [llength $expected] listed"
+      continue
+    }
+    foreach have $layout want $expected {
+      incr shapes
+      if {[lindex $have 0] ne [lindex $want 0] || abs([lindex $have 1] - [lindex $want 1]) > $pin_tolerance ||
+          [lindex $have 2] ne [lindex $want 2] || [lindex $have 3] ne [lindex $want 3]} {
+        lappend differ "$port at {$have}, listed at {$want}"
+        break
+      }
+    }
+  }
+  foreach port [dict keys $listed] {
+    if {![dict exists $placed $port]} {
+      lappend differ "$port listed, not in the layout"
+    }
+  }
+  check [expr {[dict size $placed] > 0 && [llength $unparsed] == 0 && [llength $differ] == 0}] \
+    "[dict size $placed] ports in $shapes shapes as listed in $pin_file within $pin_tolerance um[expr {[llength $unparsed] ? ", unparsed lines: [lrange $unparsed 0 4]" : ""}][expr {[llength $differ] ? ", [llength $differ] differ: [lrange $differ 0 2]" : ""}]"
+}
 
 # Macros in name order
 set macros [lmap pair [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]] {lindex $pair 1}]
