@@ -14,7 +14,9 @@ Findings
 --------
 
 DR-1 to DR-14 come from the review of the plan. DR-15 was found later, by the reference model and the bench, and a
-second review of the plan reached it again. DR-16 to DR-20 come from that second review.
+second review of the plan reached it again. DR-16 to DR-20 come from that second review, and DR-21 to DR-23 from a
+review of the plan's changes after the first full pass. DR-24 to DR-28 come from a review of the merged revision's
+microarchitecture before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +201,81 @@ second review of the plan reached it again. DR-16 to DR-20 come from that second
      - ``test=train`` (opposite updates queued together and back to back at +127 and -128), on the base RTL and
        on the merged copy
      - passes on both at ``8374d14``; no change was needed
+   * - DR-21
+     - Row 17, lane 5 at +126. Operation A (+1 on lane 5) is in the read-modify-write with room. A pair brings X0
+       (-1 on lane 5) and X1 (+1 on lane 5). X0 cannot join A and takes entry E, X1 joins A. A writes 127 and E then
+       writes 126, but arrival order (A, X0, X1) gives 127.
+     - high
+     - A request folds into the read-modify-write only when that operation is the youngest of its row, with no
+       queued entry of the row behind it, an entry just made by the older request of the same pair included.
+     - ``test=merge`` (the sequence at +126, and mirrored at -127), checked against the reference model, on the
+       base RTL and on the merged copy
+     - open
+   * - DR-22
+     - The trial's fold sat in series with the forwarding loop, about 150 ps on the update path against +149.9 ps of
+       unplaced slack, so the full rule started with no margin before wires, and an outline chosen by utilization
+       alone could not be fixed once frozen.
+     - high
+     - The fold is decided a cycle early against the operation in its read cycle and registers a per-lane step of
+       -2 to +2, so the forwarding loop is unchanged. The bank outline is chosen from a placed and globally routed
+       trial of the full rule at 54 to 56% with positive slack on the update paths at SS, before the base's final run.
+     - placement and global-route record of the merged bank, and the merged bank's sign-off slack
+     - open
+   * - DR-23
+     - Six SRAMs at 1.8 mW over the shrunken index unit (6,840 um2) with logic at the bank's density draw about
+       2.25 W/mm2, 11% above the bank row, and the drop analysis puts that current on the index unit's pin centre
+       line, so a mesh that just meets 2.2% over the banks gives about 2.4% there.
+     - medium
+     - Each partition's M6 supply pins are crossed at their middle by a VDD and VSS pair of M7 straps, and the M8 and
+       M9 mesh takes a 2 um strap a rail every 5.4 um. Each partition's worst node is reported on its own.
+     - ``ir`` of the top's sign-off run, and ``make partition-drop`` (worst node of each partition)
+     - open. A trial of this grid on the route-2 top, before the index unit shrank, gave 1.89% at worst, at
+       ``u_index`` (run record "Closure", grid trial)
+   * - DR-24
+     - The full merge rule adds far more than the requirements' 2,200 cells a bank. Two row compares and six more bits
+       in each of the 160 entries of a bank come to about 4,200 cells before any fold logic, and the outline fixed at
+       RTL freeze (104.004 x 103.950 um) holds only 3,000 to 4,400 added cells at 54 to 56%.
+     - high
+     - The bank outline is sized from the placed merged bank. The first placement of the full rule gave 35,764 cells
+       and 69.5% in the old outline, so both revisions take a 116.64 um square bank, in which the merged bank places
+       at about 55% and the base at about 39%. The locked outline goal of the bank and of the top, and the base's
+       utilization window, no longer hold, and stand in ``signoff/pending`` with that reason.
+     - placement and global-route record of the merged bank in both outlines (run record "Closure")
+     - open
+   * - DR-25
+     - The planning table of "Sizes and margins" (an 89 x 101 um bank, a 385 x 193 um top) contradicts the outlines
+       fixed at RTL freeze, and a 104 um bank row cannot fit a 2:1 top of that height.
+     - medium
+     - The table gives the frozen and the resized outlines with the measured area of a placed cell.
+     - Specification, "Sizes and margins"
+     - open
+   * - DR-26
+     - A core reset that the synchronizer holds for a single cycle can leave a half with one credit more than its
+       queue has entries. A credit returned in the reset cycle reaches the top's credit register after the index unit
+       has reset its counts, so 21 requests can meet a 20-entry queue.
+     - medium
+     - Not fixed. The fix (the top's request and credit retiming registers also cleared by the partitions' delayed
+       reset, or a synchronized reset of at least two cycles) changes the RTL after its freeze, which affects both
+       revisions.
+     - no test yet. The bench pulses ``rst_n`` for one cycle only with the update path idle.
+     - open
+   * - DR-27
+     - In the merged revision, a write enable or lane enable that is not qualified by the operation's valid bit steps
+       a weight again in every idle cycle after a write, and a credit count of entries rather than requests loses a
+       credit on every write of a two-request entry, until training stops.
+     - medium
+     - The write is ``sweep_active | rmw_valid`` and each lane's mask is ``sweep_active | (rmw_valid & lane_enable)``.
+       ``credit_return`` counts requests, 0 to 2 a half in the merged revision.
+     - ``test=merge`` (credits of a folded entry, idle cycles after a fold), on the merged copy
+     - open
+   * - DR-28
+     - The fold chain of the merged revision could start from the discard decision, which depends on the lookup's
+       row in the same cycle, and so put the lookup input in series with both pushes' fold decisions.
+     - low
+     - The head that a discard may remove is excluded from the fold targets by a registered flag (its blocked count
+       at the limit), which loses an occasional fold and never a request.
+     - merged bank's sign-off slack
+     - open
 
 Items settled in design
 -----------------------

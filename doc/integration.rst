@@ -61,13 +61,43 @@ The pins are placed in the order below. Bit order ascends along the direction gi
      - west to east, in the channel mouth between ``u_bank1`` and ``u_bank2``
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``hwdata``,
        ``hreadyout``, ``hresp``, ``hrdata``
+   * - north
+     - straight above each bank's scan pins
+     - the scan inputs and outputs of the bank's four chains: ``scan_in[12:9]`` and ``scan_out[12:9]`` above
+       ``u_bank0``, ``[16:13]`` above ``u_bank1``, ``[20:17]`` above ``u_bank2`` and ``[24:21]`` above ``u_bank3``
    * - west
      - south to north
-     - ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` in pairs for c = 0 to 24
+     - ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` in pairs for c = 0 to 8
 
 The row bits under ``u_bank2`` and ``u_bank3`` run from east to west because those banks are mirrored, so that every
 row wire runs straight south. Fetch therefore finds tables 0 to 3 at the west end of the edge and tables 12 to 15 at the
 east end.
+
+The exact place of every pin is in the pin order file of each level, ``doc/pins/bpu_top.pins`` for the block and
+``bpu_bank.pins`` and ``bpu_index.pins`` for the partitions. ``make pin-order`` writes them from the routed databases,
+and the floorplan check of each level (``make check-LEVEL``) fails when its placed layout differs from the file by a
+port, an edge, a layer, a direction or more than 0.01 um of position. Each line holds one pin shape in five columns
+separated by spaces, and lines that begin with ``#`` are comments, the first of which names the database that the
+file was written from. Lines are ordered by edge (north, east, south, west, then area) and by position. A supply port
+has one line for each of its straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - column
+     - content
+   * - edge
+     - ``north``, ``east``, ``south`` or ``west``, or ``area`` for a supply strap that touches no edge
+   * - position
+     - um from the lower-left corner of the die: x on the north and south edges, y on the east and west edges, and
+       the centre line of an area strap (y for a horizontal M6 strap, x for a vertical M9 strap)
+   * - layer
+     - metal layer of the pin shape
+   * - direction
+     - ``input``, ``output`` or ``inout``
+   * - port
+     - port name, with its bit in brackets
 
 Clock and reset
 ---------------

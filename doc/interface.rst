@@ -232,8 +232,10 @@ Where requests meet
      - the pair waits; no decided branch is dropped
    * - lookups of other rows of a half in 256 cycles in a row, with updates queued
      - the half discards its oldest update in the 256th cycle and in each later one, and ``DROPPED`` counts each
-   * - two updates of one weight merged in one queue entry (merged revision)
-     - the weight moves as if they were applied one at a time in arrival order, saturating after each; opposite updates are not merged
+   * - two updates of one row in one queue entry (merged revision)
+     - both are written at once, and each weight moves as if its updates were applied one at a time in issue order, saturating after each; opposite updates of one weight never share an entry
+   * - a discarded entry that holds two updates (merged revision)
+     - neither is written, both credits return in the next cycle, and ``DROPPED`` counts two
    * - an AHB write during a configuration transfer
      - the next transfer carries it
    * - an AHB transfer in the first cycle after ``hresetn`` rises
@@ -288,7 +290,7 @@ Bank k holds tables 4k to 4k+3 as its local tables 0 to 3. Each table has two ha
      - row of local table j in bits [64j+63:64j], from the SRAMs in the cycle after the lookup
    * - ``credit_return[15:0]``
      - out
-     - number of queue entries freed in local half h, bits [2h+1:2h], 0 to 3
+     - number of requests returned in local half h, bits [2h+1:2h], 0 or 1 (0 to 2 in the merged revision)
    * - ``stat_discarded[4:0]``
      - out
      - number of updates that the bank's halves discarded two cycles before, 0 to 8 (0 to 16 merged)
@@ -300,6 +302,36 @@ Bank k holds tables 4k to 4k+3 as its local tables 0 to 3. Each table has two ha
      - scan
 
 The SRAM read address is captured at the edge that samples ``lookup_req_valid``. ``rows_weight`` then carries the row in the next cycle through the half multiplexer, with no register. Each half holds up to ``UPDATE_QUEUE_DEPTH`` updates. The index unit never sends more updates to a half than it has credits for, and each credit is returned when its update leaves the queue or is discarded. The credit of an update discarded in cycle n is on ``credit_return`` in cycle n + 1, and the discard is counted on ``stat_discarded`` in cycle n + 2. After reset every half writes 0 to its 128 rows, then ``init_done`` rises and stays 1 until the next reset. Lookups and updates are not sent before the top sees ``init_done``.
+
+Merged revision
+~~~~~~~~~~~~~~~
+
+The merged revision has the same ports. A queue entry of a half can hold two updates of one row, in any lanes, and writes them at once. Which updates share an entry is set by the fold rule in Specification, "Merged revision". These differ from the base at the bank's ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - behaviour
+     - base
+     - merged revision
+   * - ``credit_return`` of one half in one cycle
+     - 0 or 1
+     - 0, 1 or 2, with 2 when an entry that holds two updates is written or discarded; 3 never occurs
+   * - ``stat_discarded``
+     - 0 to 8
+     - 0 to 16, each update of a discarded entry counted as one
+   * - updates that a half writes in one cycle
+     - at most one
+     - at most two, in one write
+   * - change that one write makes to a row
+     - one weight by one
+     - one weight by one or two, or two weights by one each
+   * - discard in a blocked cycle
+     - the oldest update
+     - the oldest entry, which holds the oldest update and may hold a younger update of the same row
+
+A credit comes back in the cycle after its update's entry leaves the queue or is discarded, as in the base, and every update returns exactly one. An update that shares an older update's entry returns its credit with that one, so it can come back sooner than in the base, but never before the cycle in which the update is written or discarded. Updates to one row are still applied in issue order. A lookup can see the two updates of one entry appear together, never one of them alone.
 
 Index unit: ``bpu_index``
 -------------------------

@@ -208,8 +208,9 @@ its previous pair for as long as it waits.
 The index unit keeps a credit count for each of the 32 table halves, reset to ``UPDATE_QUEUE_DEPTH``. A pair issues
 only when every half that it targets has credits for both branches, whether they train or not. It issues as a unit,
 so an older branch whose halves have credits waits with a younger one whose halves have none, and the younger keeps
-the older as its earlier branch. The banks return credits on ``credit_return``, two bits a half, so that merged
-updates can return up to three at once. The index unit drops no update after its branch is decided. Only a table
+the older as its earlier branch. The banks return credits on ``credit_return``, two bits a half, as a count of
+requests. The base returns at most one a cycle, and the merged revision at most two, when an entry that holds two
+requests is written or discarded. The index unit drops no update after its branch is decided. Only a table
 half can still discard one, as described below.
 
 Each table half has an update queue of ``UPDATE_QUEUE_DEPTH`` entries and one read-modify-write pipeline, sharing the
@@ -270,7 +271,9 @@ edge, clear of ``u_index``, and every bank's request pins face the centre. The 1
 converges, and the request fan-out runs north and outward from the index unit. The index unit has its bank, AHB and
 clock pins on its north edge, its lookup pins on its south edge and its retire pins on its east edge. The top has the
 lookup and row pins on the south edge, the retire pins on the south part of the east edge, the AHB-Lite pins on the
-north edge and the scan pins on the west edge. ``clk`` and ``rst_n`` enter at the west end of the south edge.
+north edge, and ``scan_en`` with the chains of the top and the index unit on the west edge. Each bank's four chains
+have their ports on the north edge straight above the bank's scan pins, so that they cross only the bank on M7 and stay
+within the functional-mode scan budget. ``clk`` and ``rst_n`` enter at the west end of the south edge.
 
 Inside a bank the eight SRAMs stand upright in the northern part as two rows of two tables. The two halves of each table
 face each other across a shared pin channel at least 8 um wide, which holds their drivers and hold buffers. The queues
@@ -582,25 +585,378 @@ about 30 branches per 1,000 cycles at 12 entries (Design review, DR-7). The queu
 Merged revision
 ---------------
 
-The final RTL drop adds update merging inside each bank's queues and read-modify-write pipelines. A request to a row
-that is already queued or in the read-modify-write folds into that entry, so each weight moves by up to two. No port
-changes. It adds about 2,200 cells to each bank, and its row search over all the entries of a queue sits in the same
-region as the forwarding loop, which must still close in one cycle. The merged revision is delivered as a patch in
-``eco/`` applied to a copy of the frozen RTL, and runs the full flow in the base outline, pins, macro placement and
-power grid, with its own sign-off configurations (``bpu_bank-merged`` and ``bpu_top-merged``). The base stays buildable
-and signed off.
+The final RTL drop adds update merging to every table half. A queue entry holds up to two requests to one row, so
+that one write moves two weights of the row by one each, or one weight by two. A request is one table's part of a
+trained branch: its row, its slot (the lane of the row) and its direction, +1 if taken and -1 if not. No port changes.
+The merged revision is delivered as a patch in ``eco/`` applied to a copy of the frozen RTL. It runs the full flow in
+the base outline, pins, macro placement and power grid, with its own sign-off configurations (``bpu_bank-merged`` and
+``bpu_top-merged``), and the base stays buildable and signed off.
 
-Folded updates must leave every weight exactly as applying them one at a time in arrival order would, saturating
-after each step. An entry that kept only the net change of its updates would differ from this at +127 and -128 alone.
-For a weight at +127, a taken update followed by a not-taken one gives 126, while the net change of the two leaves
-127. Two steps in one
-direction saturated once give the same result as two steps saturated one at a time, but two opposite steps do not.
-Opposite updates to one weight therefore never fold, and keep their own entries in arrival order.
+Every weight must end exactly as if its requests had been applied one at a time in issue order, saturating after
+each. Two steps in one direction saturated once give that result. Two opposite steps do not, because at +127 a taken
+request followed by a not-taken one gives 126 while their net change leaves 127 (Design review, DR-20). Opposite
+requests to one lane therefore never share an entry.
 
-The trial patch merges two updates in one direction to one weight (row and slot) into one queue entry, which moves the
-weight by two with saturation and returns both credits at once. An update folds only into the youngest queued entry of
-its weight, so that no later update of that weight is passed. A discarded entry that holds two updates returns both
-credits and counts as two discarded updates. Placed in the base outline at depth 20 it adds 2,948
-cells to the bank, more than the estimate, and fills 54.5% of it (run record "Trial synthesis of the merged bank").
-With the discard logic of the halves it fills 54.7% (run record "Discarding updates that a loop blocks"). A
-richer draft that merged up to three requests on three lanes of a row nearly doubled the bank and was set aside.
+Queue entry
+~~~~~~~~~~~
+
+Entries keep the base's order, entry 0 the oldest, and shift down as in the base when an entry leaves or the head is
+discarded. The first request of an entry is always the older of its two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - field
+     - bits
+     - content
+   * - ``valid``
+     - 1
+     - the entry holds requests
+   * - ``word``
+     - 7
+     - bits [7:1] of the row
+   * - ``first_lane``
+     - 3
+     - lane of the first request
+   * - ``first_taken``
+     - 1
+     - direction of the first request, 1 for +1
+   * - ``second_valid``
+     - 1
+     - the entry holds a second request
+   * - ``second_lane``
+     - 3
+     - lane of the second request
+   * - ``second_taken``
+     - 1
+     - direction of the second request
+   * - ``last``
+     - 1
+     - the entry is the youngest entry of its word in the queue
+
+An entry has 18 bits against the base's 12. ``last`` replaces a search for the youngest entry of a row. Exactly one
+valid entry of each word in the queue has it set, the youngest one, and an assertion in the RTL checks this. Another
+checks that two requests on one lane of an entry or of an operation have the same direction. The valid bits, ``rmw_valid``
+and the two count registers below are reset, and the other fields need no reset because a valid bit qualifies them.
+
+Fold rule
+~~~~~~~~~
+
+A request folds into the youngest entry of its word when that entry has room and holds no request to the same lane in
+the opposite direction. Otherwise it takes an entry of its own, behind every entry in the queue. The youngest entry
+may be the one that leaves for the read-modify-write in the same cycle, called the operation in its read cycle. It is
+never an operation that left in an earlier cycle, nor a head whose blocked count has reached its limit, so that no
+request is discarded in the cycle in which it arrives. That head leaves in the same cycle, by a discard, a lookup or a
+read, so excluding it costs at most an occasional fold, and the registered flag keeps the lookup's row out of the fold
+decision. The entry that leaves is always the oldest of its word, so a request
+joins it only when it is the only entry of its word, and no request ever passes an older request of its row. The two
+branches of a pair are taken in order, branch 0 (the older) first. A new entry made by branch 0 is the youngest of its
+word for branch 1 (Design review, DR-21).
+
+Push b of a half is valid (``push_valid[b]``) when ``update_valid[b]`` is 1 and bit 0 of branch b's row names the
+half. It carries the word w\ :sub:`b`, lane s\ :sub:`b` and direction t\ :sub:`b`. ``leave[i]`` marks the entry that
+leaves for the read-modify-write, exactly as in the base, and ``blocked_full`` is the registered flag that the head's
+blocked count has reached the discard limit. For every entry i:
+
+.. code-block:: text
+
+   row_b[i]    = valid[i] & (word[i] == w_b)
+   room_b[i]   = !second_valid[i] & !((first_lane[i] == s_b) & (first_taken[i] != t_b))
+   target_b[i] = row_b[i] & last[i] & !((i == 0) & blocked_full)
+   same        = push_valid[0] & push_valid[1] & (w_0 == w_1)
+   fold_0[i]   = push_valid[0] & target_0[i] & room_0[i]
+   new_0       = push_valid[0] & !(|fold_0)
+   join_1      = same & new_0 & !((s_0 == s_1) & (t_0 != t_1))
+   fold_1[i]   = push_valid[1] & !same & target_1[i] & room_1[i]
+   new_1       = push_valid[1] & !(|fold_1) & !join_1
+   clear[i]    = (target_0[i] & new_0) | (target_1[i] & new_1)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - condition
+     - result at the end of the cycle
+   * - ``fold_b[i] & leave[i]``
+     - push b joins the operation in its read cycle as its second request
+   * - ``fold_b[i] & !leave[i]``
+     - entry i takes push b as its second request, at the place that it has after this cycle's shift
+   * - ``new_0``
+     - a new entry at the tail holds w\ :sub:`0` and push 0 as its first request, push 1 as its second if ``join_1``,
+       and ``last`` = ``!(same & new_1)``
+   * - ``new_1``
+     - a new entry holds w\ :sub:`1` and push 1 alone, with ``last`` set, above branch 0's new entry if there is one
+   * - ``clear[i]``
+     - ``last[i]`` is cleared
+
+At most one push joins the operation, because both can target it only when ``same`` is 1. For timing the join can be
+found without the one-hot search: push b joins when an entry leaves, w\ :sub:`b` equals the read address, the
+leaving entry has ``last`` set and ``room_b`` holds for it, and b is 0 or ``same`` is 0. This equals
+``|(fold_b & leave)``, because the entry that leaves is the oldest of its word. The second request and ``last`` of
+every entry load whenever a push reaches the half or the entry shifts, with the fold choosing the data. A fold is
+known too late in the cycle to drive a clock-gate enable.
+
+Every case of a pair whose two pushes reach one half:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - pair
+     - outcome
+   * - rows differ
+     - each push follows the rule for its own word, so one may fold while the other takes a new entry; new entries
+       are made in branch order
+   * - one row, one weight in either direction included, branch 0 folds into the youngest entry or the operation
+     - that entry is now full, so branch 1 takes an entry of its own
+   * - one row, branch 0 does not fold, lanes differ
+     - branch 0 takes a new entry and branch 1 joins it
+   * - one weight in one direction, branch 0 does not fold
+     - branch 0 takes a new entry and branch 1 joins it, a step of two on that lane
+   * - one weight in opposite directions, branch 0 does not fold
+     - branch 0 and branch 1 take an entry each, in that order
+
+A pair whose pushes go to different halves, or a single push, follows the rule for one request in each half.
+
+Stages
+~~~~~~
+
+A request on ``update_*`` in cycle P reaches the queue at the end of P. One that joins the operation in its read
+cycle is read in cycle P. Any other is read in a later cycle R, when its entry leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 18 26 20
+
+   * - cycle
+     - queue
+     - read port
+     - read-modify-write register
+     - forwarding
+   * - P
+     - pushes of the half compared with every entry; folds, new entries and ``last`` written at the end of P
+     -
+     - a push that joins the operation adds its lane to it (see R)
+     -
+   * - R, read
+     - the entry leaves: with a lookup on the half, the oldest entry of the lookup's word, and otherwise the head
+     - reads the leaving entry's word (the lookup's word when a lookup reads the half)
+     - loads the word, the per-lane step and ``credit_count`` from the entry and a push that joins it
+     - ``forward_select`` loads 1 when the operation in its write cycle has the same word
+   * - R + 1, write
+     - pushes of R + 1 can no longer join this operation
+     - returns the row without the write made at the same edge, the end of R
+     - steps each enabled lane with saturation and writes the row under the lane mask at the end of R + 1;
+       ``credit_return`` carries ``credit_count``
+     - the source row is ``forward_row`` when ``forward_select`` is 1, else the SRAM's data; ``forward_row`` loads
+       the written row
+   * - D, discard
+     - the head leaves unread and unwritten, nothing else leaves, and no push joins it
+     - reads for the lookup only
+     - ``rmw_valid`` loads 0; ``credit_count`` and ``discarded`` load the head's request count
+     -
+   * - D + 1
+     -
+     -
+     - ``credit_return`` carries ``credit_count``
+     -
+   * - D + 2
+     -
+     -
+     - ``stat_discarded`` includes ``discarded``
+     -
+
+The read-modify-write register holds these fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - field
+     - bits
+     - loaded at the end of the read cycle with
+   * - ``rmw_valid``
+     - 1
+     - an entry leaves
+   * - ``rmw_word``
+     - 7
+     - the read address
+   * - ``lane_enable``
+     - 8
+     - bit s is 1 when a request of the operation is on lane s
+   * - ``lane_taken``
+     - 8
+     - bit s is the direction of the requests on lane s
+   * - ``lane_double``
+     - 8
+     - bit s is 1 when two requests are on lane s
+   * - ``forward_select``
+     - 1
+     - as in the base
+   * - ``credit_count``
+     - 2
+     - the number of requests in the operation (1 or 2), or in the discarded head, else 0; loaded every cycle
+   * - ``discarded``
+     - 2
+     - the number of requests in the discarded head, else 0; loaded every cycle
+
+The requests of an operation are its entry's first request, its second if ``second_valid`` is 1, and the push that
+joins it, if any. They replace the base's ``rmw_lane`` and ``rmw_taken``. In the write cycle each lane s of the source
+row (``weight``) becomes:
+
+.. code-block:: text
+
+   limit     = lane_taken[s] ? +127 : -128
+   step      = lane_taken[s] ? (lane_double[s] ? +2 : +1) : (lane_double[s] ? -2 : -1)
+   saturated = (weight[7:1] == limit[7:1]) & (lane_double[s] | (weight[0] == limit[0]))
+   stepped   = sweep_active ? 0 : (saturated ? limit : weight + step)
+   written   = lane_enable[s] ? stepped : weight
+   mask      = sweep_active | lane_enable[s]
+
+The SRAM takes ``stepped`` under ``mask`` and ``forward_row`` takes ``written``.
+
+Credits and discards
+~~~~~~~~~~~~~~~~~~~~
+
+Each request holds one credit from issue until its entry is written or discarded, so a half never holds more
+requests, or entries, than ``UPDATE_QUEUE_DEPTH``. A write returns the credits of all of the operation's requests
+at once, including one that joined in the read cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - event in cycle n
+     - ``credit_return`` of the half in n + 1
+     - ``stat_discarded`` in n + 2
+   * - an operation with one request leaves for the read-modify-write
+     - 1
+     - 0
+   * - an operation with two requests leaves, a joining push included
+     - 2
+     - 0
+   * - the head is discarded with one request
+     - 1
+     - 1
+   * - the head is discarded with two requests
+     - 2
+     - 2
+   * - a push folds into a queued entry
+     - nothing until that entry leaves
+     - 0
+
+A discard cycle sends nothing to the read-modify-write, so a half returns at most two credits a cycle and never
+three. The bank sums the eight ``discarded`` counts into ``stat_discarded`` (0 to 16), and the top counts every
+discarded request as one in ``DROPPED``. The blocked-cycle count is the base's, taken on the head's word.
+
+Lookups
+~~~~~~~
+
+When a lookup reads a word of a half, the oldest entry of that word leaves with the lookup's read data, as in the
+base. A merged entry leaves whole, and both of its requests are applied in the one write that follows. A push of the
+same cycle joins it when it is the only entry of its word and ``room_b`` holds for it, so a loop whose lookups and
+updates share a row can apply two requests a write. The lookup returns the row before that write, as in the base.
+In a cycle with a discard no entry takes the lookup's read data.
+
+Forwarding loop
+~~~~~~~~~~~~~~~
+
+The loop is the base's: ``forward_row``, the forwarding multiplexer, a saturating adder on each of the eight lanes and
+the lane select, back into ``forward_row``. Its controls all come from registers loaded in the read cycle
+(``forward_select``, ``lane_enable``, ``lane_taken`` and ``lane_double``). The adder's operand takes two variable low
+bits in place of one, and the saturation test compares seven bits and then the low bit unless the step is double.
+Neither adds a level to the loop. The row match, the fold search and the step assembly all lie in the read cycle and
+end in registers.
+
+A fold into an operation in its write cycle would put a compare of the update inputs in series with the loop, which
+cost about 150 ps in the trial (Design review, DR-22). A request that arrives in the write cycle therefore goes to a
+queued or new entry. If that entry leaves in the same cycle, it meets the written row through forwarding.
+
+The new read-cycle paths start at the ``update_*`` inputs (200 ps of the cycle outside the bank) and at
+``lookup_req_*``. On the first, the compare of each push with every word feeds ``new_0``, an OR of ``DEPTH`` terms,
+and branch 1's result waits on it. On the second, the base's search for the leaving entry feeds the selection of its
+request fields, one lane decode and ``credit_count``. The trial's worst path, on the update inputs, had +149.9 ps
+unplaced at depth 20, and its worst slack with the discard logic was +159.1 ps. That trial searched for the youngest
+entry with a tree of ``log2(DEPTH)`` levels after the compare, which the ``last`` flag removes. The placed and
+globally routed trial of this rule must show positive slack on these paths at SS.
+
+Worked sequences
+~~~~~~~~~~~~~~~~
+
+Row 17 is word 8 of half 1, and lane 5 of it holds +126. Operation A (+1 on lane 5) is the only entry of word 8 and
+leaves in cycle 1. The pair X0 (-1 on lane 5) and X1 (+1 on lane 5) is on ``update_*`` in cycle 1, and no lookup reads
+half 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 70 10 12
+
+   * - cycle
+     - what happens
+     - queue after
+     - lane 5 after
+   * - 1
+     - A leaves. X0 targets A, which has room but holds +1 on lane 5, so X0 takes new entry E. X1 has X0's word and
+       X0 made a new entry, so X1 may join only E, which holds -1 on lane 5, and X1 takes entry F. E's ``last`` is
+       clear. The register holds A, +1 on lane 5, count 1.
+     - E, F
+     - +126
+   * - 2
+     - A is written, 126 to 127, and returns one credit. E leaves, and ``forward_select`` loads 1.
+     - F
+     - +127
+   * - 3
+     - E steps the forwarded row, 127 to 126, and returns one credit. F leaves, and ``forward_select`` loads 1.
+     -
+     - +126
+   * - 4
+     - F steps the forwarded row, 126 to 127, and returns one credit.
+     -
+     - +127
+
+The result is +127, as in arrival order (127, 126, 127). Had X1 joined A, A would have written 127 (128 saturated) and
+E 126. The pair gets the same entries if it arrives while A still waits in the queue. If it arrives while A is in its
+write cycle, A is no longer a target, and X0 and X1 take E and F in the same way.
+
+At -127 with the same directions every order gives -126, because no step saturates, so that case cannot show the
+fault. The case at -127 that does is the mirror, A -1, X0 +1 and X1 -1. X0 and X1 again take entries of their own, and
+the writes give -128, -127 and -128, as in arrival order, where X1 joining A would have left -127.
+
+For the opposite requests of DR-20, a weight at +127 has a taken request Q queued, and a not-taken request U of the
+same row and lane arrives. U meets Q's +1 on its lane, so it takes an entry of its own. Q writes 127 (saturated) and
+U then 126. At -128 with the directions swapped, the writes give -128 and then -127. The same holds when Q and U come
+as branch 0 and branch 1 of one pair. Two taken requests on one lane of one entry at +126 give 127 (128 saturated),
+as one at a time (127, then 127).
+
+Size
+~~~~
+
+The requirements estimate the merging at about 2,200 cells a bank. The full rule needs two 7-bit word compares, a room
+check and six more bits in each of the 160 entries of a bank, and 23 more bits in each read-modify-write register.
+Its patch synthesizes to 37,156 cells against the base's 21,097 (+16,059), and the merged bank places at 35,867 cells
+against the base's 20,396, about seven times the estimate. Almost all of the growth is in the queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bank, as placed
+     - outline
+     - utilization
+   * - base
+     - 104.004 x 103.950 um
+     - 49.1%
+   * - merged
+     - 104.004 x 103.950 um
+     - 69.5%
+   * - merged
+     - 116.640 x 116.640 um
+     - 55.0%
+   * - base
+     - 116.640 x 116.640 um
+     - about 39%
+
+The outline fixed at RTL freeze could not hold the merged bank at 55% (54 to 56), so the bank outline of both revisions
+is 116.640 um square, with a core of 114.48 um square (2,120 sites by 424 rows). The base then fills about 39% of it
+instead of about 50%, and the top grows with the bank row (run record "Closure").
