@@ -12,9 +12,10 @@ repairs them on the routed database:
    Each round ends by reading the extracted parasitics again for every net whose pins did not change.
 #. Legalization of the new and resized cells alone, with every other placed cell set ``LOCKED`` around
    ``detailed_placement`` and ``PLACED`` again after it.
-#. ``odb::dbWire_destroy`` on every net whose pins changed or moved, within the ``global_route -start_incremental``
-   and ``-end_incremental`` pair that encloses the repair, then ``detailed_route`` with the settings of
-   ``detail_route.tcl``.
+#. ``odb::dbWire_destroy`` on every net whose pins changed or moved, then ``global_route``, which routes every net
+   left without wires around the wires of the rest, then ``detailed_route`` with the settings of
+   ``detail_route.tcl``. The first trial below ran with an incremental pair (``global_route -start_incremental`` and
+   ``-end_incremental``) around the repair instead, which the second trial replaced.
 #. Antenna repair and a repair loop for leftover routing violations, both as in ``detail_route.tcl``. The stage
    stops on an unrouted net or a violation.
 #. The database is written, extracted again and reported. The log and ``reports/5_3_eco.rpt`` hold a table of the
@@ -115,3 +116,98 @@ What was not checked
   of the ECO database as input: it took 44 s and wrote a database identical to its input, byte for byte. Adding the
   stage makes fill and final run again at every level.
 - The hold repair aimed at 25 ps on estimates and reached +16.8 ps at FF once routed.
+
+Second trial
+------------
+
+The stage ran again on a copy of the current top's ``5_2_detail_route.odb``, in which the bank chains' scan ports
+stand on the north edge above each bank, with copies of the partitions' views and the same command at 4 threads. The
+database misses hold at both corners (-10.0 ps at SS at ``u_bank0/scan_in[0]``, -1.3 ps at FF). Hold repair inserted
+106 ``HB4xp67_ASAP7_75t_L``: 59 on the lookup inputs at the south edge, 9 on scan inputs (8 of them the bank chains'
+at the north edge), 4 on the retire valid inputs and 34 on internal nets. The stage then stopped in global routing::
+
+   Routing 217 changed nets again
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: eco.tcl, 321 GRT-0116
+
+With ``-allow_congestion`` in a copy of the stage, the router reports a total overflow of one track::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1360829          3954            0.29%             1 /  0 /  1
+
+The gcell map written to the database puts it on a single M2 edge at x = 445.7 um, y = 63.3 um, with 15 wires
+against 14 tracks. That is the column of east-edge retire input registers (``edge_retire_*`` at x = 446.3 um), packed
+with their input buffers and the hold buffers of earlier stages. A plain incremental pass with no change leaves that
+edge at 14 of 14, so the detailed wires alone fill it. No gcell over the banks, at the north edge or on M5 to M7 is
+over capacity. The top's own global-route settings (clock on M6 and M7, half of M6 kept in the channel) do not bear
+on it, since none of the rerouted nets is a clock net and none of their routes uses M6 or M7.
+
+``repair_timing -hold`` also removes wires that it does not replace. After the repair 239 nets had no wires: 106 new
+ones, 111 whose pins had changed, and 22 with exactly their old pins. Of those 22, 21 are outputs of the east-edge
+retire registers, each driving the next register's scan input and a repeater about 56 um to the west (``_1963_`` from
+``edge_retire_sum[13]`` is one). The stage counted only the 217 changed nets. Its
+incremental route put ``_1963_`` back on M2 for the whole 56 um run, as the stage's own global route had, and through
+the full edge next to its register. A global route of the whole block on the same database routes only the 239 nets
+without wires, around the wires of every other net. It puts ``_1963_`` on M4 and has no overflow (4,377 um of new
+route against 5,504 um for the incremental route).
+
+The stage now opens no incremental pair around the repair. After legalization it removes the wires of the changed
+nets as before and routes every net left without wires with ``global_route -congestion_iterations 30``. The rounds for
+leftover violations use the same route, because the incremental pair gives new routes only to nets whose pins moved,
+so the nets whose wires those rounds remove kept their old guides. The figure "nets rerouted" counts every net
+without wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow extraction
+     - before
+     - after
+   * - setup at SS
+     - +130.2 ps
+     - +85.6 ps (``retire_valid[3]`` to the ``u_edge_retire_gate`` clock gate, through ``hold10358``)
+   * - setup at FF
+     - +304.3 ps
+     - +299.2 ps
+   * - hold at SS
+     - -10.0 ps
+     - +28.2 ps
+   * - hold at FF
+     - -1.3 ps
+     - +9.8 ps (``g_bank[1].rows[7]/SI``)
+   * - slew and capacitance misses
+     - 0 and 0
+     - 0 and 0
+   * - cells added
+     -
+     - 106 hold buffers, none resized
+   * - nets routed again
+     -
+     - 239 (217 changed, 22 stripped by the repair)
+   * - global route of those nets
+     - overflow 1 on M2, stage stopped
+     - overflow 0, 4,377 um
+   * - routing violations after routing
+     -
+     - 0 (passes: 117, 8, 2, 0), no antenna violation
+   * - run time at 4 threads
+     -
+     - 32.5 min
+
+Compared with the input, 231 of the 239 nets have new wiring and 8 came back as they were. The six ``clock_trunk_*``
+nets carry extra non-default-rule entries in their wire encoding, with the same points and vias. Every other net's
+wire is unchanged. Besides the 106 new cells, four existing cells moved by one row in the legalization that
+``repair_timing`` runs itself: ``hold7856`` on ``scan_in[3]`` and the north-edge port buffers ``input2654``,
+``output3760`` and ``output3761``. Their nets are among the 111 changed ones.
+
+Not checked in the second trial:
+
+- Sign-off did not run on ``5_3_eco.odb``, and fill, final, the GDS and the deck's DRC and LVS did not run on it.
+- Hold at FF is +9.8 ps after routing, under the 25 ps that the repair aims at, because the repair stops once no
+  slack is negative. The worst endpoints (``g_bank[1].rows[7]/SI`` and 18 retire register scan inputs at 19.3 to
+  23.8 ps) sit on nets that the repair stripped and left unchanged.
+- The leftover-violation rounds and the retry after a pin without access (DRT-1231) did not run, so their new route
+  is untried.
+- The run used a copy of the stage that differs from ``flow/scripts/eco.tcl`` only in the wording of one comment.
+  ``make`` did not run the stage.
+- Why the resizer removes the wires of nets that it leaves unchanged was measured, not traced in its source.

@@ -166,7 +166,6 @@ if {$misses} {
 
   # Repair on the extracted wires. Nets that repair changes are estimated from their placement, since without a
   # source the resizer falls back to wire load models (EST-0027).
-  global_route -start_incremental
   est::set_parasitics_src placement
   repair_design
 
@@ -268,17 +267,28 @@ if {$misses} {
   check_placement -verbose
   global_connect
 
-  # Remove the wires of every net whose pins changed or moved, and give those nets new guides
+  # Remove the wires of every net whose pins changed or moved
+  set changed 0
   dict for {name pins} [net_pins 1] {
     if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq $pins} continue
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    incr changed
   }
-  puts "Routing $rerouted changed nets again"
-  global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion.rpt
+
+  # Route every net without wires again, which takes in the nets that hold repair stripped of their wires and left
+  # as they were. A global route of the whole block routes only those nets, around the wires of the rest. An
+  # incremental route enclosing the repair put one of them (_1963_) back on M2 through a gcell edge that the detailed
+  # wires of the east retire registers already filled, and stopped on GRT-0116.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr rerouted
+    }
+  }
+  puts "Routing $rerouted nets again, of which $changed changed"
+  global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_3_eco.congestion.rpt -verbose
   route
 
   # Repair antennas with diodes and reroute, until none is left or five rounds have run
@@ -298,14 +308,13 @@ if {$misses} {
     incr round
     puts "Repair round $round: $violations routing violations on [llength $nets] nets"
     file copy -force $report $report_dir/5_3_eco.drc.round$round.rpt
-    global_route -start_incremental
     foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental
+    global_route -congestion_iterations 30
     route
     lassign [routing_violations $report] violations nets
   }
