@@ -146,8 +146,12 @@ scan-shift-$(1): stitch-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 
-# Testbench on the RTL in RTL_DIR, every run that design.json lists, after the model's worked sequences of the
-# revision that the RTL carries. Signoff runs the same bench on rtl/; this target also serves RTL copies.
+# Testbench on the RTL in RTL_DIR: the model's worked sequences of one table half for BENCH_REVISION, then every
+# bench run that design.json lists. Signoff runs the bench on rtl/ itself, and this target serves RTL copies such as
+# the merged revision's. The kit has no simulation model of its L clock gate, so the bench takes the four-state
+# check's stand-in. The generated model is compiled without optimization, because the bench's main initial block
+# becomes one function of about 230,000 lines that takes about 20 minutes to optimize, against under 3 minutes for
+# the whole build and every run without.
 BENCH_REVISION ?= base
 BENCH_DIR ?= $(BUILD_DIR)/bench
 BENCH_JOBS ?= 3
@@ -161,8 +165,10 @@ bench:
 	@mkdir -p $(BENCH_DIR)
 	@echo "Building the bench on $(RTL_DIR), log in $(BENCH_DIR)/build.log"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
-	  --x-assign unique --x-initial unique --top-module bpu_tb --Mdir $(BENCH_DIR)/obj -o bench \
-	  sim/fakeregfile_128x64.sv $(BENCH_RTL) tb/bpu_tb.sv > $(BENCH_DIR)/build.log 2>&1 || \
+	  --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
+	  --x-assign unique --x-initial unique \
+	  --top-module bpu_tb --Mdir $(BENCH_DIR)/obj -o bench \
+	  tests/xcheck/icg_model.v sim/fakeregfile_128x64.sv $(BENCH_RTL) tb/bpu_tb.sv > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -20 $(BENCH_DIR)/build.log; echo "BENCH FAIL build on $(RTL_DIR)"; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -183,6 +189,7 @@ bench:
 include ci.mk
 include eco.mk
 include targets.mk
+include pins.mk
 
 # Every level from synthesis to GDS, the sign-off run of each, partitions first, and the own checks of the whole
 # hierarchy. Every step runs, and the target fails at the end if any of them failed.

@@ -2,14 +2,18 @@
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
+.PHONY: ci ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
 
-ci: ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index check-bpu_bank scan-shift-bpu_bank ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
+ci: ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged check-bpu_bank scan-shift-bpu_bank ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
 	@echo "ci: every check passed"
 
 # Bench and mutants of each level, the partitions tested where they stand
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-function-$*
+
+# Bench on the merged revision's copy of the RTL, which signoff does not yet run
+ci-bench-merged:
+	$(MAKE) --no-print-directory merged-bench
 
 # Constraints and taps of the main partition after global placement
 ci-early-bpu_bank: global_place-bpu_bank

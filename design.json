@@ -68,7 +68,8 @@
       "+test=loops",
       "+test=peak",
       "+test=workload",
-      "+test=queues"
+      "+test=queues",
+      "+test=merge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,8 @@
       "+test=loops",
       "+test=peak",
       "+test=workload",
-      "+test=queues"
+      "+test=queues",
+      "+test=merge"
     ],
     "instance": "dut.u_index"
   },

@@ -19,11 +19,13 @@ WEIGHT_MIN = -128
 THRESHOLD_RESET = 38
 BLOCKED_LIMIT = 256
 HALVES = 2 * TABLES
-PACKAGE_FILE = Path(__file__).resolve().parent.parent / "rtl" / "bpu_pkg.sv"
+WORDS = ROWS // 2
+REVISIONS = ("base", "merged")
+RTL_DIR = Path(__file__).resolve().parent.parent / "rtl"
 
 
-def package_queue_depth():
-    text = PACKAGE_FILE.read_text()
+def package_queue_depth(rtl_dir=RTL_DIR):
+    text = (Path(rtl_dir) / "bpu_pkg.sv").read_text()
     match = re.search(r"UPDATE_QUEUE_DEPTH\s*=\s*(\d+)", text)
     return int(match.group(1))
 
@@ -198,6 +200,109 @@ class Predictor:
         self.trained += 1
 
 
+# Update queue of one table half
+
+class QueueEntry:
+    def __init__(self, word, lane, taken):
+        self.word = word
+        self.requests = [(lane, taken)]
+
+    def has_room(self, lane, taken):
+        # Opposite requests to one lane never share an entry
+        return len(self.requests) < 2 and all(other != lane or direction == taken
+                                              for other, direction in self.requests)
+
+
+class UpdateQueue:
+    """Entries of one table half, oldest first, and its count of blocked cycles.
+
+    A base entry holds one request. In the merged revision a request folds
+    into the youngest entry of its word when that entry has room, and that
+    entry may be the one leaving for the read-modify-write in the same cycle.
+    Call serve before the cycle's pushes, and push a pair's requests in branch
+    order, so that branch 1 sees the entry that branch 0 has just made.
+    """
+
+    def __init__(self, revision, blocked_limit=BLOCKED_LIMIT):
+        self.merged = revision == "merged"
+        self.blocked_limit = blocked_limit
+        self.entries = []
+        self.blocked = 0
+        self.leaving = None
+
+    def serve(self, lookup_word):
+        # Return the entry that leaves this cycle and the head that is discarded, either of them None
+        self.leaving = None
+        entries = self.entries
+        if not entries:
+            self.blocked = 0
+            return None, None
+        if lookup_word is None:
+            self.blocked = 0
+            self.leaving = entries.pop(0)
+            return self.leaving, None
+        if entries[0].word == lookup_word:
+            self.blocked = 0
+        else:
+            self.blocked = min(self.blocked + 1, self.blocked_limit)
+            if self.blocked == self.blocked_limit:
+                return None, entries.pop(0)
+        for index, entry in enumerate(entries):
+            if entry.word == lookup_word:
+                self.leaving = entries.pop(index)
+                return self.leaving, None
+        return None, None
+
+    def push(self, word, lane, taken):
+        # Fold into the youngest entry of the word, else take a new entry at the tail
+        if self.merged:
+            youngest = next((entry for entry in reversed(self.entries) if entry.word == word), None)
+            if youngest is None and self.leaving is not None and self.leaving.word == word:
+                youngest = self.leaving
+            if youngest is not None and youngest.has_room(lane, taken):
+                youngest.requests.append((lane, taken))
+                return
+        self.entries.append(QueueEntry(word, lane, taken))
+
+
+class TableHalf:
+    """One table half as its bank's ports show it, a cycle a call.
+
+    An entry that leaves in cycle R is written at the end of R + 1, one request
+    at a time in arrival order, and returns its credits in R + 1. A head
+    discarded in cycle D returns its credits in D + 1 and shows on
+    stat_discarded in D + 2. A lookup returns the row before the write made at
+    the end of its own cycle.
+    """
+
+    def __init__(self, revision, blocked_limit=BLOCKED_LIMIT):
+        self.queue = UpdateQueue(revision, blocked_limit)
+        self.words = [[0] * SLOTS for _ in range(WORDS)]
+        self.operation = None
+        self.credit_count = 0
+        self.discard_counts = [0, 0]
+
+    def cycle(self, pushes=(), lookup_word=None):
+        credit_return = self.credit_count
+        stat_discarded = self.discard_counts[0]
+        row = None if lookup_word is None else list(self.words[lookup_word])
+
+        # Write the operation read in the previous cycle
+        if self.operation is not None:
+            weights = self.words[self.operation.word]
+            for lane, taken in self.operation.requests:
+                weights[lane] = saturate(weights[lane] + (1 if taken else -1))
+
+        # Choose the entry that leaves, then take the pushes
+        leaving, discarded = self.queue.serve(lookup_word)
+        for word, lane, taken in pushes:
+            self.queue.push(word, lane, taken)
+        self.operation = leaving
+        self.credit_count = len((leaving or discarded).requests) if leaving or discarded else 0
+        self.discard_counts = [self.discard_counts[1], len(discarded.requests) if discarded else 0]
+        return credit_return, stat_discarded, row
+
+
 # Cycle-level throughput model
 
 def balanced_records(rng):
@@ -218,12 +323,18 @@ class ThroughputModel:
     Latencies are in cycles: retire pins to buffer, buffer to decision, issue to
     queue, and queue exit to usable credit. After a run, dropped holds what
     DROPPED would show: branches dropped at the buffer plus discarded updates.
+    The queues follow the revision, so a merged entry frees all of its credits
+    at once and a discarded one counts each of its requests.
     """
 
     def __init__(self, depth, seed=1, retire_latency=2, decide_latency=2,
-                 update_latency=2, credit_latency=3, blocked_limit=BLOCKED_LIMIT):
+                 update_latency=2, credit_latency=3, blocked_limit=BLOCKED_LIMIT, revision="base"):
         self.depth = depth
+        self.revision = revision
         self.random = random.Random(seed)
+
+        # Draw outcomes apart from the traffic, so that both revisions see the same rows and slots
+        self.outcomes = random.Random(f"outcomes-{seed}")
         self.retire_latency = retire_latency
         self.decide_latency = decide_latency
         self.update_latency = update_latency
@@ -235,7 +346,7 @@ class ThroughputModel:
     def run(self, mode, cycles, warmup=500, blocks=1, settle=0):
         rng = self.random
         credits = [self.depth] * HALVES
-        queues = [deque() for _ in range(HALVES)]
+        queues = [UpdateQueue(self.revision, self.blocked_limit) for _ in range(HALVES)]
         buffer = deque()
         retire_pipe = deque([[] for _ in range(self.retire_latency)])
         decide_pipe = deque([None] * self.decide_latency)
@@ -244,7 +355,6 @@ class ThroughputModel:
         stored = balanced_records(rng)
         loop_rows = [[rng.randrange(ROWS) for _ in range(TABLES)] for _ in range(blocks)]
         recent = deque(maxlen=32)
-        blocked = [0] * HALVES
         trained = 0
         dropped = 0
         discarded = 0
@@ -275,7 +385,7 @@ class ThroughputModel:
                     rows = recent[rng.randrange(len(recent) - 8)]
                 else:
                     continue
-                lanes.append((rows, rng.randrange(SLOTS)))
+                lanes.append((rows, rng.randrange(SLOTS), self.outcomes.getrandbits(1)))
             offered += len(lanes)
             retire_pipe.append(lanes)
             arriving = retire_pipe.popleft()
@@ -285,52 +395,36 @@ class ThroughputModel:
             for h in range(HALVES):
                 credits[h] += returned[h]
 
-            # Serve one update a half, or discard a head that a lookup of another row has kept from reading
-            freed = [0] * HALVES
+            # Serve one entry a half, or discard a head that a lookup of another row has kept from reading
+            served = []
             for h in range(HALVES):
-                queue = queues[h]
-                if not queue:
-                    blocked[h] = 0
-                    continue
                 table = h // 2
-                if lookup_rows is None or half_of(table, lookup_rows[table]) != h:
-                    queue.popleft()
-                    freed[h] = 1
-                    blocked[h] = 0
-                    continue
-                if queue[0] == lookup_rows[table]:
-                    blocked[h] = 0
-                else:
-                    blocked[h] = min(blocked[h] + 1, self.blocked_limit)
-                    if blocked[h] == self.blocked_limit:
-                        queue.popleft()
-                        freed[h] = 1
-                        discarded += 1
-                        continue
-                for index, row in enumerate(queue):
-                    if row == lookup_rows[table]:
-                        del queue[index]
-                        freed[h] = 1
-                        break
-            credit_pipe.append(freed)
+                looked = None
+                if lookup_rows is not None and half_of(table, lookup_rows[table]) == h:
+                    looked = lookup_rows[table]
+                leaving, dropped_entry = queues[h].serve(looked)
+                if dropped_entry is not None:
+                    discarded += len(dropped_entry.requests)
+                served.append(leaving or dropped_entry)
 
-            # Enter issued updates into the queues
-            for table, row in update_pipe.popleft():
-                queues[half_of(table, row)].append(row)
+            # Enter issued updates into the queues, where a merged request can join an entry that leaves now
+            for table, row, slot, taken in update_pipe.popleft():
+                queues[half_of(table, row)].push(row, slot, taken)
+            credit_pipe.append([len(entry.requests) if entry else 0 for entry in served])
 
             # Issue the pair at the decision stage when credits allow
             issued = []
             head = decide_pipe[-1]
             if head is not None:
                 need = [0] * HALVES
-                for rows, slot in head:
+                for rows, slot, taken in head:
                     for t in range(TABLES):
                         need[half_of(t, rows[t])] += 1
                 if all(credits[h] >= need[h] for h in range(HALVES)):
-                    for rows, slot in head:
+                    for rows, slot, taken in head:
                         for t in range(TABLES):
                             credits[half_of(t, rows[t])] -= 1
-                            issued.append((t, rows[t]))
+                            issued.append((t, rows[t], slot, taken))
                     trained += len(head)
                     if cycle >= warmup + settle:
                         measured += len(head)
@@ -360,13 +454,13 @@ class ThroughputModel:
         return 1000.0 * measured / (cycles - settle)
 
 
-def throughput_table(depths, cycles, seed, latencies):
+def throughput_table(depths, cycles, seed, latencies, revision):
     goals = {"idle": 1700, "busy": 800, "loop": 900}
     print(f"{'depth':>5} {'idle':>8} {'busy':>8} {'loop':>8} {'loop2':>8} {'loop8':>8}")
     for depth in depths:
         figures = []
         for mode, blocks in (("idle", 1), ("busy", 1), ("loop", 1), ("loop", 2), ("loop", 8)):
-            model = ThroughputModel(depth, seed=seed, **latencies)
+            model = ThroughputModel(depth, seed=seed, revision=revision, **latencies)
             figures.append(model.run(mode, cycles, blocks=blocks))
         marks = ["" if figures[i] >= goal else "*" for i, goal in enumerate(goals.values())]
         cells = [f"{figures[i]:7.1f}{marks[i] if i < 3 else ' '}" for i in range(5)]
@@ -374,10 +468,225 @@ def throughput_table(depths, cycles, seed, latencies):
     print("goals: idle 1700, busy 800, loop 900 trained per 1,000 cycles; * marks a miss")
 
 
+# Worked sequences of one table half
+#
+# Each sequence gives a half's pushes by cycle, a pair as two pushes in branch
+# order, and the words that lookups read. The expected credits, discards,
+# lookup rows and weights come from the specification's merged revision and,
+# for the base, from one entry per request. Weights are (word, lane) keys.
+
+def hold(first, last, word=0):
+    return {cycle: word for cycle in range(first, last + 1)}
+
+
+SEQUENCES = [
+    {
+        "title": "DR-21 at +126: X0 -1 and X1 +1 arrive as A (+1) leaves",
+        "start": {(8, 5): 126},
+        "pushes": {0: [(8, 5, 1)], 1: [(8, 5, 0), (8, 5, 1)]},
+        "both": {"credits": {2: 1, 3: 1, 4: 1}, "trace": {(8, 5): {1: 126, 2: 127, 3: 126, 4: 127}}},
+    },
+    {
+        "title": "DR-21 mirrored at -127: X0 +1 and X1 -1 arrive as A (-1) leaves",
+        "start": {(8, 5): -127},
+        "pushes": {0: [(8, 5, 0)], 1: [(8, 5, 1), (8, 5, 0)]},
+        "both": {"credits": {2: 1, 3: 1, 4: 1}, "trace": {(8, 5): {2: -128, 3: -127, 4: -128}}},
+    },
+    {
+        "title": "DR-21 at +126 with A still queued behind lookups of another word",
+        "start": {(8, 5): 126},
+        "pushes": {0: [(8, 5, 1)], 1: [(8, 5, 0), (8, 5, 1)]},
+        "lookups": hold(0, 2),
+        "both": {"credits": {4: 1, 5: 1, 6: 1}, "final": {(8, 5): 127}},
+    },
+    {
+        "title": "DR-21 at +126 with the pair in A's write cycle",
+        "start": {(8, 5): 126},
+        "pushes": {0: [(8, 5, 1)], 2: [(8, 5, 0), (8, 5, 1)]},
+        "both": {"credits": {2: 1, 4: 1, 5: 1}, "final": {(8, 5): 127}},
+    },
+    {
+        "title": "DR-21 at +126 with A leaving on a lookup of its word as the pair arrives",
+        "start": {(8, 5): 126},
+        "pushes": {0: [(8, 5, 1)], 2: [(8, 5, 0), (8, 5, 1)]},
+        "lookups": {0: 0, 1: 0, 2: 8},
+        "both": {"credits": {3: 1, 4: 1, 5: 1}, "rows": {2: {5: 126}}, "final": {(8, 5): 127}},
+    },
+    {
+        "title": "DR-20 at +127: U (-1) arrives while Q (+1) waits",
+        "start": {(8, 5): 127},
+        "pushes": {0: [(8, 5, 1)], 1: [(8, 5, 0)]},
+        "lookups": hold(0, 1),
+        "both": {"credits": {3: 1, 4: 1}, "trace": {(8, 5): {3: 127, 4: 126}}},
+    },
+    {
+        "title": "DR-20 at -128: U (+1) arrives while Q (-1) waits",
+        "start": {(8, 5): -128},
+        "pushes": {0: [(8, 5, 0)], 1: [(8, 5, 1)]},
+        "lookups": hold(0, 1),
+        "both": {"credits": {3: 1, 4: 1}, "trace": {(8, 5): {3: -128, 4: -127}}},
+    },
+    {
+        "title": "DR-20 at +127 with Q and U as one pair",
+        "start": {(8, 5): 127},
+        "pushes": {0: [(8, 5, 1), (8, 5, 0)]},
+        "both": {"credits": {2: 1, 3: 1}, "final": {(8, 5): 126}},
+    },
+    {
+        "title": "two taken requests on one lane of one pair at +126",
+        "start": {(8, 5): 126},
+        "pushes": {0: [(8, 5, 1), (8, 5, 1)]},
+        "base": {"credits": {2: 1, 3: 1}, "final": {(8, 5): 127}},
+        "merged": {"credits": {2: 2}, "final": {(8, 5): 127}},
+    },
+    {
+        "title": "a request folds into the read-modify-write of its word",
+        "pushes": {0: [(10, 3, 1)], 1: [(10, 4, 1)]},
+        "base": {"credits": {2: 1, 3: 1}},
+        "merged": {"credits": {2: 2}},
+    },
+    {
+        "title": "a pair meets the read-modify-write: branch 0 joins it, branch 1 takes an entry",
+        "pushes": {0: [(10, 3, 1)], 1: [(10, 4, 1), (10, 6, 0)]},
+        "base": {"credits": {2: 1, 3: 1, 4: 1}},
+        "merged": {"credits": {2: 2, 3: 1}},
+    },
+    {
+        "title": "two lanes of one row fold into one queued entry",
+        "pushes": {0: [(11, 0, 1)], 2: [(11, 7, 0)]},
+        "lookups": hold(0, 2),
+        "base": {"credits": {4: 1, 5: 1}},
+        "merged": {"credits": {4: 2}},
+    },
+    {
+        "title": "a request to a full entry at +127 takes an entry of its own",
+        "start": {(8, 5): 127},
+        "pushes": {0: [(8, 5, 1), (8, 5, 1)], 1: [(8, 5, 0)], 2: [(8, 3, 1)]},
+        "lookups": hold(0, 3),
+        "base": {"credits": {5: 1, 6: 1, 7: 1, 8: 1}, "final": {(8, 5): 126, (8, 3): 1}},
+        "merged": {"credits": {5: 2, 6: 2}, "final": {(8, 5): 126, (8, 3): 1}},
+    },
+    {
+        "title": "lookups of a merged entry's word see its requests together",
+        "pushes": {0: [(12, 1, 1), (12, 6, 0)]},
+        "lookups": {0: 0, 1: 0, 2: 12, 3: 12, 4: 12, 5: 12},
+        "base": {"credits": {3: 1, 4: 1},
+                 "rows": {2: {1: 0, 6: 0}, 3: {1: 0, 6: 0}, 4: {1: 1, 6: 0}, 5: {1: 1, 6: -1}}},
+        "merged": {"credits": {3: 2},
+                   "rows": {2: {1: 0, 6: 0}, 3: {1: 0, 6: 0}, 4: {1: 1, 6: -1}, 5: {1: 1, 6: -1}}},
+    },
+    {
+        "title": "a request to the word of the head discarded in its cycle takes an entry of its own",
+        "pushes": {0: [(13, 1, 1)], 256: [(13, 4, 1)]},
+        "lookups": hold(0, 256),
+        "both": {"credits": {257: 1, 258: 1}, "discarded": {258: 1}, "final": {(13, 1): 0, (13, 4): 1}},
+    },
+    {
+        "title": "a request joins a head that leaves on a lookup of its word after 255 blocked cycles",
+        "pushes": {0: [(13, 1, 1)], 256: [(13, 4, 1)]},
+        "lookups": {**hold(0, 255), 256: 13},
+        "base": {"credits": {257: 1, 258: 1}},
+        "merged": {"credits": {257: 2}},
+    },
+    {
+        "title": "a folded entry at the head of a queue blocked for 256 cycles",
+        "pushes": {0: [(13, 1, 1), (13, 4, 0)]},
+        "lookups": hold(0, 256),
+        "base": {"credits": {257: 1, 258: 1}, "discarded": {258: 1}, "final": {(13, 1): 0, (13, 4): -1}},
+        "merged": {"credits": {257: 2}, "discarded": {258: 2}, "final": {(13, 1): 0, (13, 4): 0}},
+    },
+    {
+        "title": "a folded entry at the head of a queue blocked for 257 cycles",
+        "pushes": {0: [(13, 1, 1), (13, 4, 0)]},
+        "lookups": hold(0, 257),
+        "base": {"credits": {257: 1, 258: 1}, "discarded": {258: 1, 259: 1}, "final": {(13, 1): 0, (13, 4): 0}},
+        "merged": {"credits": {257: 2}, "discarded": {258: 2}, "final": {(13, 1): 0, (13, 4): 0}},
+    },
+]
+
+
+def one_at_a_time(sequence):
+    # Apply every push in arrival order, saturating after each
+    weights = dict(sequence.get("start", {}))
+    for cycle in sorted(sequence["pushes"]):
+        for word, lane, taken in sequence["pushes"][cycle]:
+            key = (word, lane)
+            weights[key] = saturate(weights.get(key, 0) + (1 if taken else -1))
+    return weights
+
+
+def run_sequence(sequence, revision):
+    # Return a list of the ways in which the half differs from the sequence's expectations
+    expected = sequence.get(revision, sequence.get("both"))
+    half = TableHalf(revision)
+    for (word, lane), value in sequence.get("start", {}).items():
+        half.words[word][lane] = value
+    pushes = sequence["pushes"]
+    lookups = sequence.get("lookups", {})
+    credits = {}
+    discarded = {}
+    rows = {}
+    trace = {key: {} for key in expected.get("trace", {})}
+    for cycle in range(max(list(pushes) + list(lookups)) + 8):
+        credit_return, stat_discarded, row = half.cycle(pushes.get(cycle, ()), lookups.get(cycle))
+        if credit_return:
+            credits[cycle] = credit_return
+        if stat_discarded:
+            discarded[cycle] = stat_discarded
+        if row is not None:
+            rows[cycle] = row
+        for (word, lane) in trace:
+            trace[(word, lane)][cycle] = half.words[word][lane]
+
+    faults = []
+    requests = sum(len(group) for group in pushes.values())
+    if credits != expected["credits"]:
+        faults.append(f"credit_return {credits}, expected {expected['credits']}")
+    if sum(credits.values()) != requests or max(credits.values()) > 2:
+        faults.append(f"{sum(credits.values())} credits returned for {requests} requests, or over 2 in a cycle")
+    if discarded != expected.get("discarded", {}):
+        faults.append(f"stat_discarded {discarded}, expected {expected.get('discarded', {})}")
+    for cycle, lanes in expected.get("rows", {}).items():
+        seen = {lane: rows.get(cycle, [None] * SLOTS)[lane] for lane in lanes}
+        if seen != lanes:
+            faults.append(f"lookup in cycle {cycle} read {seen}, expected {lanes}")
+    for key, values in expected.get("trace", {}).items():
+        seen = {cycle: trace[key][cycle] for cycle in values}
+        if seen != values:
+            faults.append(f"word {key[0]} lane {key[1]} went {seen}, expected {values}")
+    final = expected.get("final")
+    if final is None and not discarded:
+        final = one_at_a_time(sequence)
+    for (word, lane), value in (final or {}).items():
+        if half.words[word][lane] != value:
+            faults.append(f"word {word} lane {lane} ends at {half.words[word][lane]}, expected {value}")
+    if not discarded:
+        for (word, lane), value in one_at_a_time(sequence).items():
+            if half.words[word][lane] != value:
+                faults.append(f"word {word} lane {lane} ends at {half.words[word][lane]}, one at a time {value}")
+    return faults
+
+
+def check_sequences(revision):
+    failed = 0
+    print(f"worked sequences of one table half, {revision} revision", flush=True)
+    for sequence in SEQUENCES:
+        faults = run_sequence(sequence, revision)
+        print(f"  {'FAIL' if faults else 'pass'} {sequence['title']}")
+        for fault in faults:
+            print(f"       {fault}")
+        failed += bool(faults)
+    print(f"SEQUENCES {'FAIL' if failed else 'PASS'}: {len(SEQUENCES) - failed} of {len(SEQUENCES)} as specified")
+    return 1 if failed else 0
+
+
 # Command line
 
 def main():
     parser = argparse.ArgumentParser(description="Penafiel-BPU reference model")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="queue rule of the table halves (default base)")
+    parser.add_argument("--rtl", type=Path, default=RTL_DIR, help="RTL copy whose package gives the queue depth")
     commands = parser.add_subparsers(dest="command", required=True)
     throughput = commands.add_parser("throughput", help="trained branches per 1,000 cycles against queue depth")
     throughput.add_argument("--depths", default="12-24")
@@ -394,6 +703,7 @@ def main():
     hashing = commands.add_parser("hash", help="rows of a lookup record")
     hashing.add_argument("pc", type=lambda text: int(text, 0))
     hashing.add_argument("history", type=lambda text: int(text, 0))
+    commands.add_parser("sequences", help="check the worked sequences of one table half")
     arguments = parser.parse_args()
 
     if arguments.command == "throughput":
@@ -405,26 +715,29 @@ def main():
             "update_latency": arguments.update_latency,
             "credit_latency": arguments.credit_latency,
         }
-        print(f"cycle model, {arguments.cycles} cycles a point, latencies {latencies}", flush=True)
-        throughput_table(depths, arguments.cycles, arguments.seed, latencies)
+        print(f"cycle model, {arguments.revision} revision, {arguments.cycles} cycles a point, "
+              f"latencies {latencies}", flush=True)
+        throughput_table(depths, arguments.cycles, arguments.seed, latencies, arguments.revision)
     elif arguments.command == "loop-entry":
-        depth = package_queue_depth()
-        print(f"queue depth {depth}, loop of one fetch block, trained per 1,000 cycles, "
-              f"discarded updates in parentheses", flush=True)
+        depth = package_queue_depth(arguments.rtl)
+        print(f"{arguments.revision} revision, queue depth {depth}, loop of one fetch block, trained per 1,000 "
+              f"cycles, discarded updates in parentheses", flush=True)
         for before in ("idle", "busy"):
             for settle in (0, arguments.settle):
                 cells = []
                 for seed in range(1, arguments.seeds + 1):
-                    model = ThroughputModel(depth, seed=seed)
+                    model = ThroughputModel(depth, seed=seed, revision=arguments.revision)
                     rate = model.run(f"{before}+loop", arguments.cycles, warmup=2000, settle=settle)
                     cells.append(f"{rate:.0f} ({model.discarded})")
                 print(f"after {before} traffic, no drain, measured from cycle {settle} of the loop: "
                       + " ".join(cells), flush=True)
-        figures = [ThroughputModel(depth, seed=seed).run("loop", arguments.cycles)
+        figures = [ThroughputModel(depth, seed=seed, revision=arguments.revision).run("loop", arguments.cycles)
                    for seed in range(1, arguments.seeds + 1)]
         print("from empty queues: " + " ".join(f"{x:.0f}" for x in figures))
     elif arguments.command == "hash":
         print(" ".join(f"{row:3d}" for row in row_hash(arguments.pc, arguments.history)))
+    elif arguments.command == "sequences":
+        return check_sequences(arguments.revision)
     return 0
 
 

@@ -40,6 +40,7 @@ module bpu_tb;
   localparam int CHECK_TAG = 0;
   localparam int CHECK_IMAGE = 1;
   localparam int CHECK_SLOT = 2;
+  localparam int CHECK_RECORD = 3;
 
   // Lookup sources
   localparam int LOOKUP_QUEUE = 0;
@@ -249,6 +250,9 @@ module bpu_tb;
   logic signed [7:0] image [TABLES][ROWS][SLOTS];
 
   logic [383:0] script [SCRIPT_WORDS];
+  logic [1023:0] recorded_rows[$];
+  int           merge_latency;
+  int           merge_serial;
 
   // Report a failed check
   task automatic fail(input string message);
@@ -371,6 +375,8 @@ module bpu_tb;
                              $signed(expect_item.expected[8*t +: 8])));
             end
           end
+        end else if (expect_item.check == CHECK_RECORD) begin
+          recorded_rows.push_back(rows_weight);
         end
       end else if (!expect_item.optional) begin
         fail($sformatf("no rows for tag %h, %0d cycles after its record", expect_item.tag, LOOKUP_LATENCY));
@@ -2432,6 +2438,449 @@ module bpu_tb;
     check_counts(offered, 0, "every offered branch trained");
   endtask
 
+  // Test: merge
+  localparam logic [8:0] MERGE_EPOCH = 9'h150;
+  localparam int STALL_ROW = 1;
+  localparam int PLUS_ROW = 17;
+  localparam int MINUS_ROW = 19;
+  localparam int JOIN_ROW = 21;
+  localparam int LANES_ROW = 23;
+  localparam int HEAD_ROW = 25;
+  localparam int FOLD_ROW = 27;
+  localparam int SEEN_ROW = 29;
+  localparam int BLOCKER_ROW = 33;
+  localparam int PROBE_ROW = 41;
+  localparam int SEEN_LOOKUPS = 6;
+
+  // Every table reads the same row, which lies in half 1, and the record's slot is that row
+  function automatic logic [127:0] merge_rows(input int row);
+    return {TABLES{8'(row)}};
+  endfunction
+
+  function automatic logic [15:0] merge_tag(input int row);
+    return {MERGE_EPOCH, 7'(row)};
+  endfunction
+
+  // Step one weight of a row image, saturating
+  function automatic logic [63:0] step_row(input logic [63:0] row, input int slot, input logic taken);
+    int weight;
+    weight = int'($signed(row[8*slot +: 8])) + (taken ? 1 : -1);
+    weight = (weight > 127) ? 127 : ((weight < -128) ? -128 : weight);
+    row[8*slot +: 8] = 8'(weight);
+    return row;
+  endfunction
+
+  // Swap the directions of a plan
+  function automatic string mirror(input string plan);
+    string flipped;
+    flipped = plan;
+    foreach (plan[i]) begin
+      if (plan[i] == "+") begin
+        flipped[i] = "-";
+      end else if (plan[i] == "-") begin
+        flipped[i] = "+";
+      end
+    end
+    return flipped;
+  endfunction
+
+  function automatic string repeat_plan(input string part, input int count);
+    string plan;
+    plan = "";
+    for (int k = 0; k < count; k++) begin
+      plan = {plan, part};
+    end
+    return plan;
+  endfunction
+
+  // Trials, run in order by merge_trials
+  int    trial_row[$];
+  string trial_plan[$];
+  int    trial_stall[$];
+  int    trial_aim[$];
+  int    trial_slot[$];
+  int    trial_value[$];
+  string trial_name[$];
+
+  function automatic void add_trial(input int row, input string plan, input int stall = 0, input int aim = -1,
+                                    input int slot = -1, input int value = 0, input string name = "");
+    trial_row.push_back(row);
+    trial_plan.push_back(plan);
+    trial_stall.push_back(stall);
+    trial_aim.push_back(aim);
+    trial_slot.push_back(slot);
+    trial_value.push_back(value);
+    trial_name.push_back(name);
+  endfunction
+
+  // Lookups of one row, or of word 0 of half 1 in every table to hold its read port, in slots that no record uses
+  task automatic merge_lookup(input int row, input int check);
+    merge_serial++;
+    push_lookup({9'h160 + 9'(merge_serial / 27), 7'(100 + merge_serial % 27)}, 48'h0,
+                history_for_rows(merge_rows(row), 48'h0), check);
+  endtask
+
+  // Retire mispredicted branches of one record from a plan of retire cycles, each "." (idle), one request such as
+  // "5+" (slot 5 up) for a branch alone, or two such as "5-5+" for a pair
+  task automatic retire_plan(input int row, input string plan);
+    retire_item_t item;
+    int lane;
+    int slot;
+    bit have;
+    logic taken;
+    item = empty_retire();
+    lane = 0;
+    slot = 0;
+    have = 1'b0;
+    for (int i = 0; i <= plan.len(); i++) begin
+      if (i == plan.len() || plan[i] == " ") begin
+        if (have) begin
+          retire_queue.push_back(item);
+        end
+        item = empty_retire();
+        lane = 0;
+        have = 1'b0;
+      end else if (plan[i] == ".") begin
+        have = 1'b1;
+      end else if (plan[i] == "+" || plan[i] == "-") begin
+        taken = (plan[i] == "+");
+        push_retire_lane(item, lane, merge_tag(row), 3'(slot), taken, wrong_sum(taken));
+        lane++;
+        have = 1'b1;
+      end else begin
+        slot = int'(plan[i]) - int'("0");
+      end
+    end
+  endtask
+
+  // Run every trial: retire its plan, with lookups holding the half for its stall, one of them at position aim
+  // reading the trial's row; then read the row back, checking first one weight of the weight image against the
+  // value that the specification gives
+  task automatic merge_trials();
+    int stall;
+    int row;
+    while (trial_row.size() > 0) begin
+      row = trial_row.pop_front();
+      stall = trial_stall.pop_front();
+      for (int k = 0; k < stall; k++) begin
+        merge_lookup((k == trial_aim[0]) ? row : STALL_ROW, CHECK_TAG);
+      end
+      retire_plan(row, trial_plan.pop_front());
+      void'(trial_aim.pop_front());
+      wait_queues();
+      wait_cycles(merge_latency + 16);
+      if (trial_name[0] != "") begin
+        $display("  %s", trial_name[0]);
+      end
+      for (int t = 0; t < TABLES && trial_slot[0] >= 0; t++) begin
+        if (int'(image[t][row][trial_slot[0]]) != trial_value[0]) begin
+          fail($sformatf("%s: weight image of table %0d row %0d slot %0d at %0d, not %0d", trial_name[0], t, row,
+                         trial_slot[0], image[t][row][trial_slot[0]], trial_value[0]));
+          break;
+        end
+      end
+      void'(trial_name.pop_front());
+      void'(trial_slot.pop_front());
+      void'(trial_value.pop_front());
+      merge_lookup(row, CHECK_IMAGE);
+      wait_queues();
+      wait_cycles(LOOKUP_LATENCY + 1);
+    end
+  endtask
+
+  // Find the cycle in which an update reaches its half: from then on lookups of its row every cycle show it
+  task automatic merge_calibrate(input int lookups);
+    localparam int RETIRE_AT = 2;
+    logic [7:0] old_weight;
+    int first;
+    old_weight = image[0][PLUS_ROW][0];
+    recorded_rows.delete();
+    for (int k = 0; k < lookups; k++) begin
+      merge_lookup(PLUS_ROW, CHECK_RECORD);
+    end
+    retire_plan(PLUS_ROW, ". . 0+");
+    wait_queues();
+    wait_cycles(LOOKUP_LATENCY + 1);
+    first = -1;
+    foreach (recorded_rows[k]) begin
+      if (first < 0 && recorded_rows[k][7:0] !== old_weight) begin
+        first = k;
+      end
+    end
+    merge_latency = first - RETIRE_AT;
+    $display("merge: an update retired in cycle n reaches its half in cycle n + %0d", merge_latency);
+    if (recorded_rows.size() != lookups || first < 0 || merge_latency < 3) begin
+      fail($sformatf("merge: %0d of %0d lookups returned, the update seen from lookup %0d", recorded_rows.size(),
+                     lookups, first));
+      merge_latency = 3;
+    end
+  endtask
+
+  // Queue the trials of the worked sequences on the weight of slot 5 in one row, sign 1 for the row that goes to
+  // +126 and -1 for its mirror at -127
+  function automatic void worked_trials(input int row, input int sign);
+    string plans [$] = '{"5+ 5-5+", "5+ . 5-5+", "5+ . 5-5+", "5+ . . 5-5+", "5+ . . 5-5+", "5+ . . 5-5+"};
+    string names [$] = '{"the pair as A leaves", "the pair in A's write cycle", "the pair while A waits",
+                         "the pair as a lookup takes A, a cycle early", "the pair as a lookup takes A",
+                         "the pair as a lookup takes A, a cycle late"};
+    string limit_plans [$] = '{"5+ . 5-", "5+5-", "5+5-", "5+5+", "5+5+"};
+    string limit_names [$] = '{"U while Q waits", "Q and U as a pair", "Q and U as a queued pair", "as a pair",
+                               "as a queued pair"};
+    string name;
+    int start;
+    int stall;
+    int aim;
+    int limit;
+    start = (sign > 0) ? 126 : -127;
+    limit = (sign > 0) ? 127 : -128;
+
+    // DR-21: A, then the pair X0 (against A) and X1 (with A); the aimed lookup reads in the pair's arrival cycle
+    foreach (plans[variant]) begin
+      stall = (variant == 2) ? merge_latency + 8 : 0;
+      aim = -1;
+      if (variant >= 3) begin
+        aim = merge_latency + variant - 4;
+        stall = aim + 7;
+      end
+      add_trial(row, (sign > 0) ? plans[variant] : mirror(plans[variant]), stall, aim, 5, start + sign,
+                $sformatf("DR-21 at %0d, %s: %0d expected", start, names[variant], start + sign));
+      add_trial(row, (sign > 0) ? "5-" : "5+");
+    end
+
+    // DR-20: Q at the limit and U against it, then two requests of one direction from one step inside it
+    add_trial(row, (sign > 0) ? "5+" : "5-");
+    foreach (limit_plans[variant]) begin
+      stall = (variant == 0 || variant == 2 || variant == 4) ? merge_latency + 8 : 0;
+      if (variant < 3) begin
+        name = $sformatf("DR-20 at %0d, %s: %0d expected", limit, limit_names[variant], start);
+      end else begin
+        name = $sformatf("two steps of one direction at %0d, %s: %0d expected", start, limit_names[variant], limit);
+      end
+      add_trial(row, (sign > 0) ? limit_plans[variant] : mirror(limit_plans[variant]), stall, -1, 5,
+                (variant < 3) ? start : limit, name);
+
+      // Return to the limit after the first two, and one step inside it after the fourth
+      if (variant < 2) begin
+        add_trial(row, (sign > 0) ? "5+" : "5-");
+      end else if (variant == 3) begin
+        add_trial(row, (sign > 0) ? "5-" : "5+");
+      end
+    end
+
+    // A full entry at the limit, one step back, and a request on another lane that folds with the step back
+    add_trial(row, (sign > 0) ? "5+5+ . 5- . 3+" : "5-5- . 5+ . 3-", merge_latency + 14, -1, 5, start,
+              $sformatf("a full entry at %0d, then a step back: %0d expected", limit, start));
+  endfunction
+
+  // Queue the trials of folds on other lanes: into the read-modify-write, and into queued entries
+  function automatic void fold_trials();
+    string plans [$] = '{"3+ 4+", "3+ 4+6-", "3+ . . 4-", "3+ . . 4-", "3+ . . 4-"};
+    string names [$] = '{"the second request as the first leaves", "a pair as the first request leaves",
+                         "the second request as a lookup takes the first, a cycle early",
+                         "the second request as a lookup takes the first",
+                         "the second request as a lookup takes the first, a cycle late"};
+    int aim;
+    foreach (plans[variant]) begin
+      aim = (variant >= 2) ? merge_latency + variant - 3 : -1;
+      add_trial(JOIN_ROW, plans[variant], (aim >= 0) ? aim + 7 : 0, aim, -1, 0,
+                $sformatf("fold into the read-modify-write, %s", names[variant]));
+    end
+    add_trial(LANES_ROW, "0+ . 7- . 2+2+ . 2- . 5+", merge_latency + 16, -1, -1, 0,
+              "two lanes of one row in one entry, a full entry, then a request against it");
+  endfunction
+
+  // Hold half 1 of every table, queue blockers and, with seen set, three requests of one row that lookups in
+  // consecutive cycles take, then offer branches until the credits run out. The blockers stay queued, so a credit
+  // returned twice shows as one more branch issued, and a credit lost as one fewer.
+  task automatic probe_credits(input int depth, input bit seen, input longint dropped_total);
+    logic [63:0] states [4];
+    int position [TABLES];
+    int found;
+    int k;
+    int t;
+    int blockers;
+    int seen_at;
+    int probe_at;
+    int probes;
+    int stall;
+    longint start;
+    string plan;
+    string shown;
+
+    blockers = seen ? 4 : 0;
+    seen_at = seen ? merge_latency + 12 : -1;
+    probe_at = seen ? seen_at + SEEN_LOOKUPS + 4 : 0;
+    probes = depth - blockers + 2;
+    stall = probe_at + 2 * probes + merge_latency + 100;
+    if (stall + 3 - merge_latency >= BLOCKED_LIMIT - 8) begin
+      fail($sformatf("merge: a stall of %0d cycles would reach the discard limit", stall));
+    end
+    start = offered;
+
+    // Every table holds the same row, since each record reads one row in all of them
+    states[0] = image_row(0, SEEN_ROW);
+    states[1] = step_row(states[0], 1, 1'b1);
+    states[2] = step_row(states[1], 6, 1'b0);
+    states[3] = step_row(states[2], 1, 1'b1);
+    $display("merge: %0d blockers%s, then %0d branches for %0d credits of half 1 in every table", blockers,
+             seen ? $sformatf(" and three requests of row %0d taken by lookups", SEEN_ROW) : "", probes,
+             depth - blockers);
+
+    // Hold the port until the counts are read, with lookups of the seen row in consecutive cycles
+    recorded_rows.delete();
+    for (int k = 0; k < stall; k++) begin
+      merge_lookup((k >= seen_at && k < seen_at + SEEN_LOOKUPS) ? SEEN_ROW : STALL_ROW,
+                   (k >= seen_at && k < seen_at + SEEN_LOOKUPS) ? CHECK_RECORD : CHECK_TAG);
+    end
+
+    // Blockers in cycles 0 to 6, the pair in 8 and the third request in 10, then one probe every other cycle
+    for (int b = 0; b < blockers; b++) begin
+      retire_plan(BLOCKER_ROW + 2 * b, $sformatf("%0d%s .", $urandom_range(7, 0), $urandom_range(1, 0) ? "+" : "-"));
+    end
+    if (seen) begin
+      retire_plan(SEEN_ROW, "1+6- . 1+");
+    end
+    plan = "";
+    for (int k = seen ? 11 : 0; k < probe_at; k++) begin
+      plan = {plan, " ."};
+    end
+    for (int p = 0; p < probes; p++) begin
+      plan = $sformatf("%s %0d%s .", plan, $urandom_range(7, 0), $urandom_range(1, 0) ? "+" : "-");
+    end
+    retire_plan(PROBE_ROW, plan);
+    while (retire_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(merge_latency + 10);
+    check_counts(start + depth + (seen ? 3 : 0), dropped_total, "issued on the credits while the port is held");
+    if (lookup_queue.size() == 0) begin
+      fail("merge: the port was released before the counts were read");
+    end
+    wait_queues();
+    wait_cycles(merge_latency + 16);
+    check_counts(offered, dropped_total, "every branch issued after the release");
+
+    // Each lookup shows a prefix of the row's updates in issue order, the first none of them and the last all
+    for (int i = 0; i < TABLES * recorded_rows.size(); i++) begin
+      k = i / TABLES;
+      t = i % TABLES;
+      if (k == 0) begin
+        position[t] = 0;
+      end
+      found = -1;
+      for (int s = 3; s >= position[t]; s--) begin
+        if (recorded_rows[k][64*t +: 64] === states[s]) begin
+          found = s;
+        end
+      end
+      if (found < 0 || (k == 0 && found != 0)) begin
+        fail($sformatf("merge: lookup %0d of row %0d, table %0d: %h, not the row after %0d or more updates", k,
+                       SEEN_ROW, t, recorded_rows[k][64*t +: 64], (k == 0) ? 0 : position[t]));
+      end else begin
+        position[t] = found;
+      end
+      if (t == 0) begin
+        shown = (k == 0) ? $sformatf("%0d", found) : $sformatf("%s, %0d", shown, found);
+      end
+      if (k == SEEN_LOOKUPS - 1 && position[t] != 3) begin
+        fail($sformatf("merge: the lookups of row %0d never showed all three updates in table %0d", SEEN_ROW, t));
+      end
+    end
+    if (seen) begin
+      $display("  lookups of row %0d in consecutive cycles showed %s of its updates in table 0", SEEN_ROW, shown);
+      if (recorded_rows.size() != SEEN_LOOKUPS) begin
+        fail($sformatf("merge: %0d of %0d lookups of row %0d returned", recorded_rows.size(), SEEN_LOOKUPS,
+                       SEEN_ROW));
+      end
+    end
+  endtask
+
+  // A two-request entry behind a head that a lookup frees, then blocked for a number of cycles in a row. In the
+  // 256th the base discards the older request and the merged revision the whole entry, and in the 257th the base
+  // discards the younger one too. Each discarded request counts once in DROPPED.
+  task automatic folded_discard(input int run, inout longint dropped_total);
+    logic [31:0] trained;
+    logic [31:0] dropped;
+    longint start;
+    int discarded;
+    int lead;
+
+    lead = merge_latency + 24;
+    start = offered;
+    $display("merge: a two-request entry of row %0d blocked %0d cycles in a row", FOLD_ROW, run);
+    for (int k = 0; k <= lead + run; k++) begin
+      merge_lookup((k == lead) ? HEAD_ROW : STALL_ROW, CHECK_TAG);
+    end
+    retire_plan(HEAD_ROW, ". . 2+ .");
+    retire_plan(FOLD_ROW, "1+4- .");
+    wait_queues();
+    wait_cycles(merge_latency + 16 + COPY_WAIT);
+    read_counts(trained, dropped);
+    discarded = int'(dropped - 32'(dropped_total));
+    $display("  TRAINED rose by %0d, DROPPED by %0d", trained - 32'(start), discarded);
+    if (trained - 32'(start) != 32'd3) begin
+      fail($sformatf("merge: TRAINED rose by %0d for the head and a pair, not 3", trained - 32'(start)));
+    end
+    if (discarded != 2 * TABLES && (discarded != TABLES || run != BLOCKED_LIMIT)) begin
+      fail($sformatf("merge: %0d updates discarded after %0d blocked cycles, expected %0d%s", discarded, run,
+                     2 * TABLES, (run == BLOCKED_LIMIT) ? $sformatf(" or %0d", TABLES) : ""));
+    end
+
+    // Take the discarded requests, oldest first, back out of the weight image, where no weight is near a limit
+    for (int r = 0; r < discarded / TABLES && r < 2; r++) begin
+      train_image(merge_rows(FOLD_ROW), (r == 0) ? 3'd1 : 3'd4, r != 0);
+    end
+    dropped_total += discarded;
+  endtask
+
+  task automatic test_merge();
+    int depth;
+    longint dropped_total;
+    longint start_cycle;
+    string plan;
+    int steps[$];
+    int records[$];
+    read_case_depth(depth);
+    start_cycle = cycle;
+    dropped_total = 0;
+    image_tracking = 1'b1;
+    for (int row = PLUS_ROW; row <= PROBE_ROW; row += 2) begin
+      records.push_back(row);
+    end
+    foreach (records[i]) begin
+      push_record(merge_tag(records[i]), merge_rows(records[i]));
+    end
+    wait_queues();
+    wait_cycles(10);
+    merge_calibrate(40);
+
+    // Bring slot 5 of row 17 to +126 and of row 19 to -127, two requests a pair
+    plan = repeat_plan(" 5+5+ .", 63);
+    add_trial(PLUS_ROW, plan, 0, -1, 5, 126, "slot 5 of row 17 brought to +126");
+    add_trial(MINUS_ROW, {mirror(plan), " 5-"}, 0, -1, 5, -127, "slot 5 of row 19 brought to -127");
+    worked_trials(PLUS_ROW, 1);
+    worked_trials(MINUS_ROW, -1);
+    fold_trials();
+    $display("merge: DR-21, DR-20, saturation and folds in %0d trials", trial_row.size());
+
+    // Run the trials, then probe the credits with lookups of a two-request entry, discard such an entry after 256
+    // and 257 blocked cycles, and probe the credits once every queue has drained; read back the rows of each step
+    steps = '{-1, 0, BLOCKED_LIMIT, BLOCKED_LIMIT + 1, 0};
+    foreach (steps[i]) begin
+      if (steps[i] > 0) begin
+        folded_discard(steps[i], dropped_total);
+        add_trial(HEAD_ROW, "");
+        add_trial(FOLD_ROW, "");
+      end else if (steps[i] == 0) begin
+        probe_credits(depth, i == 1, dropped_total);
+        add_trial(PROBE_ROW, "");
+        add_trial(SEEN_ROW, "");
+      end
+      merge_trials();
+    end
+    $display("merge: %0d cycles", cycle - start_cycle);
+  endtask
+
   // Test: peak
   task automatic test_peak();
     logic [127:0] rows;
@@ -2557,6 +3006,8 @@ module bpu_tb;
     accepted_count = 0;
     lookup_live = 1'b1;
     pool_live = 8;
+    merge_latency = 0;
+    merge_serial = 0;
     lookup_valid = 1'b0;
     lookup_tag = '0;
     lookup_pc = '0;
@@ -2593,6 +3044,7 @@ module bpu_tb;
       "peak": test_peak();
       "queues": test_queues();
       "workload": test_workload();
+      "merge": test_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(LOOKUP_LATENCY + 2);
