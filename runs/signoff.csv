@@ -4,18 +4,18 @@ bpu_bank,bench_trained_per_kcycle_busy,886.4
 bpu_bank,bench_trained_per_kcycle_idle,1856.5
 bpu_bank,bench_trained_per_kcycle_loop,1000.4
 bpu_bank,bench_trained_per_kcycle_loop_entry,998.7
-bpu_bank,cell_area_um2,3224.35
-bpu_bank,core_area_um2,10366.7
-bpu_bank,die_area_um2,10811.2
+bpu_bank,cell_area_um2,3246.44
+bpu_bank,core_area_um2,13105.7
+bpu_bank,die_area_um2,13604.9
 bpu_bank,excepted_endpoints,0
 bpu_bank,exceptions,1
-bpu_bank,hold_slack_ns,0.01127
+bpu_bank,hold_slack_ns,0.005186
 bpu_bank,period_ns,1.25
-bpu_bank,power_mw,56.8577
-bpu_bank,setup_slack_ns,0.150912
+bpu_bank,power_mw,56.9342
+bpu_bank,setup_slack_ns,0.145654
 bpu_bank,synth_cells,21089
 bpu_bank,timed_endpoints,16498
-bpu_bank,wire_length_um,138915
+bpu_bank,wire_length_um,144306
 bpu_index,bench_cycles,9049
 bpu_index,bench_trained_per_kcycle_busy,886.4
 bpu_index,bench_trained_per_kcycle_idle,1856.5
