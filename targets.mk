@@ -3,8 +3,9 @@
 TARGETS_DIR := $(BUILD_DIR)/targets
 TARGETS_TIME_LIMIT ?= 1800
 
-# Databases of the targets check, final (6_final.odb) or placed (3_place.odb) to try before routing
-TARGETS_STAGE ?= final
+# Databases of the targets check, placed (3_place.odb), at which the specification counts cells and utilization, or
+# final (6_final.odb)
+TARGETS_STAGE ?= placed
 TARGETS_REVISION ?= base
 
 # Netlists and parasitics of the flat session, final as signoff writes them or placed as exported from 3_place.odb
