@@ -218,9 +218,11 @@ class UpdateQueue:
 
     A base entry holds one request. In the merged revision a request folds
     into the youngest entry of its word when that entry has room, and that
-    entry may be the one leaving for the read-modify-write in the same cycle.
-    Call serve before the cycle's pushes, and push a pair's requests in branch
-    order, so that branch 1 sees the entry that branch 0 has just made.
+    entry may be the one leaving for the read-modify-write in the same cycle,
+    unless it is a head whose blocked count had reached its limit at the start
+    of the cycle. Call serve before the cycle's pushes, and push a pair's
+    requests in branch order, so that branch 1 sees the entry that branch 0
+    has just made.
     """
 
     def __init__(self, revision, blocked_limit=BLOCKED_LIMIT):
@@ -229,11 +231,17 @@ class UpdateQueue:
         self.entries = []
         self.blocked = 0
         self.leaving = None
+        self.closed = None
 
     def serve(self, lookup_word):
         # Return the entry that leaves this cycle and the head that is discarded, either of them None
         self.leaving = None
         entries = self.entries
+
+        # Close a head whose count is at its limit (blocked_full) to folds, as it leaves in this cycle by a
+        # discard, a lookup or a read
+        blocked_full = self.blocked >= self.blocked_limit - 1
+        self.closed = entries[0] if entries and blocked_full else None
         if not entries:
             self.blocked = 0
             return None, None
@@ -259,7 +267,7 @@ class UpdateQueue:
             youngest = next((entry for entry in reversed(self.entries) if entry.word == word), None)
             if youngest is None and self.leaving is not None and self.leaving.word == word:
                 youngest = self.leaving
-            if youngest is not None and youngest.has_room(lane, taken):
+            if youngest is not None and youngest is not self.closed and youngest.has_room(lane, taken):
                 youngest.requests.append((lane, taken))
                 return
         self.entries.append(QueueEntry(word, lane, taken))
@@ -582,11 +590,23 @@ SEQUENCES = [
         "both": {"credits": {257: 1, 258: 1}, "discarded": {258: 1}, "final": {(13, 1): 0, (13, 4): 1}},
     },
     {
-        "title": "a request joins a head that leaves on a lookup of its word after 255 blocked cycles",
+        "title": "a request joins a head that leaves on a lookup of its word after 254 blocked cycles",
+        "pushes": {0: [(13, 1, 1)], 255: [(13, 4, 1)]},
+        "lookups": {**hold(0, 254), 255: 13},
+        "base": {"credits": {256: 1, 257: 1}},
+        "merged": {"credits": {256: 2}},
+    },
+    {
+        "title": "a request to a head that leaves on a lookup of its word after 255 blocked cycles takes an entry",
         "pushes": {0: [(13, 1, 1)], 256: [(13, 4, 1)]},
         "lookups": {**hold(0, 255), 256: 13},
-        "base": {"credits": {257: 1, 258: 1}},
-        "merged": {"credits": {257: 2}},
+        "both": {"credits": {257: 1, 258: 1}},
+    },
+    {
+        "title": "a request to a head that reads after 255 blocked cycles takes an entry",
+        "pushes": {0: [(13, 1, 1)], 256: [(13, 4, 1)]},
+        "lookups": hold(0, 255),
+        "both": {"credits": {257: 1, 258: 1}},
     },
     {
         "title": "a folded entry at the head of a queue blocked for 256 cycles",

@@ -128,3 +128,70 @@ The other four change no port of the top in any cycle, so no test can catch them
 With the new phase every run passes with no mutant at the three levels (``signoff run signoff/NAME.toml --only design,bench``). The eleven runs take 21.3 s together at the top, 20.6 s at the bank and 17.9 s at the index unit, on a machine shared with layout runs. The new phase adds 0.1 s to 0.5 s to ``test=core_reset``, and the throughput figures are unchanged (idle 1856.5, busy 886.4 and loop 1000.4 trained a kilocycle). The bank's draw on the new bench (``signoff run signoff/bpu_bank.toml --only mutants -j 2``) still catches 30 of 30 and 20 of 20.
 
 The mutants of the index unit were not run again for this change.
+
+Index unit survivors
+~~~~~~~~~~~~~~~~~~~~
+
+The index unit's draw in its sign-off run in the 53% outline (:doc:`closure-1`) caught 29 of 30 mutants over all modules and 15 of 20 in control logic (bars 85% and 70%). None of its six survivors changes a port of the top in any cycle. At the ports of ``u_index`` they change only fields whose valid bit is 0. The interface leaves those values free and nothing reads them, so no test written from the specification can catch these mutants, and none was added. The reasons, step by step:
+
+- 13, ``rehash_valid_a`` stuck at 1 where ``decide_valid`` loads, so that an empty decide stage counts as valid.
+
+  #. A bubble loads ``decide_live_a`` and ``decide_live_b`` with 0, because ``rehash_live_a`` and ``rehash_live_b`` include ``rehash_valid_a`` and ``rehash_valid_b``, and ``rehash_valid_b`` is never 1 without ``rehash_valid_a``.
+  #. With both live bits at 0 no half needs a credit, so ``credit_ok`` is 1. ``decide_free`` is then 1 in both versions, and the rehash stage, the pops and the snapshot reads are unchanged.
+  #. The bubble issues with ``train_a`` and ``train_b`` at 0, since both include their live bit. ``update_valid`` stays 0, no credit is spent, ``TRAINED`` does not move, and ``previous_trained`` loads 0, which is what the design loads for an empty stage.
+  #. The issue also loads ``update_row``, ``update_slot`` and ``update_taken`` from the decide registers. Those load only when a pair moves in, and every pair issues before the next one moves in, so once a pair has issued after a reset the load changes nothing. Before that first issue the update registers can hold an older value than the decide registers, because a reset loads each from the stage before it, and the fields then differ at the ports of ``u_index`` while ``update_valid`` is 0.
+  #. The top's copies beside each bank load only when a bit of ``update_valid`` is 1, or in reset with ``update_valid`` held at 0 behind them, and a bank takes a branch's fields only with that branch's ``update_valid`` bit at 1.
+
+- 97, 98, 107 and 109, the reset term of the clock-gate enable of retire buffer entries 22, 23, 10 and 24. Mutants 97 and 107 tie ``!rst_n`` to 0, and 98 and 109 tie ``rst_n`` to 1, which is the same fault. The entry then keeps its contents through a reset instead of loading the retire lanes.
+
+  #. A buffer entry has no valid bit. The occupied entries are given by ``count``, ``head`` and ``tail``, which are on the free-running clock with a synchronous reset, so none of that state is behind the gate.
+  #. After a reset ``head`` and ``tail`` are 0 and entries are written in order from the tail through ``entry_write``, which the mutant keeps. Every entry from ``head`` to ``head + count - 1`` has therefore been written since the reset.
+  #. A pop needs ``count`` at 1 or more, so the older branch of a pop and its snapshot read come from an occupied entry. The younger branch's snapshot read is made only with ``head_pair``.
+  #. An entry not written since the reset reaches a register in two ways: as the younger branch of a pop with ``count`` at 1, and at the first edge of a reset, when the rehash registers load the entries that ``head`` still points to (from the next edge on, ``head`` is 0 and entries 0 and 1 are read). Either way the rehash valid bit of that branch is 0, so its live and train bits are 0. The credit check and the spend ignore it, and ``previous_trained`` masks its outcome and its shared counts for the next pair.
+  #. Its slot and outcome still pass to ``update_slot`` and ``update_taken``, with that branch's ``update_valid`` bit at 0, or through the registers of a reset. The top's copies beside the banks load them when the other branch trains or in reset, and a bank takes a branch's fields only with that branch's ``update_valid`` bit at 1.
+
+- 99, ``rst_n`` inverted in the enable of ``u_lookup_gate``. ``lookup_req_tag`` and ``lookup_req_row`` then load in every cycle out of reset, and in reset only for an accepted record, where the design loads them for every accepted record and in reset.
+
+  #. Both versions load at the edge of every accepted record, so whenever ``lookup_req_valid`` is 1 they hold the same request, as for the top's mutant 91.
+  #. The top's ``tag_e2`` and ``tag_e3`` follow the tag in every cycle, but ``rows_tag`` loads only with ``valid_e3``, the valid of the request whose tag ``tag_e3`` holds.
+  #. The request row beside each bank loads only with ``lookup_req_valid`` and in reset, so after a reset it can differ until the first lookup. The bank uses it with ``lookup_req_valid`` for the read address, the half's lookup valid and the queue's match, and without it only in ``half_select``, which steers ``rows_weight``. The top's pin registers load ``rows_weight`` only with ``valid_e3``, in the cycle after a request row that was loaded with its valid.
+
+A scratch testbench ran each mutated copy beside ``rtl/`` (the copy's modules renamed) for 1,000,000 cycles of random traffic. It compared every output of the top at each falling edge of either clock, and the ports of ``u_index`` in every cycle, each data field only while its valid bit is 1. The traffic came in phases of 300 to 3,300 cycles with lookups in 0 to 100% of cycles, at random rows or from loops of 1, 2 and 8 blocks, up to four retires a cycle with recent and stale tags, single-lane phases, random ``CONTROL`` and ``THRESHOLD`` writes, reads of every register and rare fabric resets. It held 130 core resets of 1 to 140 cycles in mid-traffic, and 393,363 trained branches issued. Registers start at 0 (zero initialization in Verilator), so the old contents that a mutant keeps come from the traffic before a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - cycles in which the mutated state differs
+     - cycles in which a ``u_index`` field with its valid at 0 differs
+     - top outputs, and ``u_index`` valids, counts and valid fields, that differ
+   * - 13
+     - 520,916
+     - 14,596 (update, branch 0), 14,876 (branch 1)
+     - none
+   * - 97
+     - 58,498
+     - 1 (branch 0), 243 (branch 1)
+     - none
+   * - 98
+     - 58,640
+     - 274 (branch 1)
+     - none
+   * - 99
+     - 75,410
+     - 456,952 (request)
+     - none
+   * - 107
+     - 53,372
+     - 270 (branch 1)
+     - none
+   * - 109
+     - 59,321
+     - 447 (branch 1)
+     - none
+   * - entry 10 never written, a fault that must show
+     - 950,417
+     - 125,405 (branch 0), 192,686 (branch 1)
+     - 1,155,838 clock edges at the top, 1,032,510 cycles at ``u_index``
+
+The single branch-0 cycle under mutant 97 is the reset path of step 4. The control draw of the index unit stands at 15 of 20 against a bar of 14, so one more survivor in control logic would fail it.

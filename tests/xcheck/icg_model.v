@@ -1,4 +1,4 @@
-// ICGx2_ASAP7_75t_L stand-in for the four-state check only
+// ICGx2_ASAP7_75t_L stand-in for the testbench and the four-state check
 
 module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;
