@@ -228,6 +228,61 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 0
      - 100,829 die
      -
+   * - :doc:`eco-1`
+     - ``c5e35de``
+     - ``bpu_top`` of route-2, a copy
+     - post-route ECO stage
+     - +1.1 (flow extraction)
+     - 0
+     - +16.8 at FF
+     -
+     - 0
+     - 20 cells added
+     -
+   * - :doc:`closure-1`
+     - ``67534fb``
+     - ``bpu_index`` at 53%
+     - sign-off, PASS
+     - +38.8
+     - 0
+     - +11.5 at FF
+     - 0
+     - 0
+     - 6,823 die, 14,215 cells
+     - 52.9% placed
+   * - :doc:`closure-1`
+     - ``b3f72f8``
+     - merged ``bpu_bank``, both outlines
+     - global route
+     - +17.7
+     - 0
+     - +15.0 at FF
+     - 0
+     -
+     - 35,867 cells
+     - 69.5%, then 55.0%
+   * - :doc:`closure-1`
+     - ``1fa9f0d``
+     - ``bpu_bank`` at 116.64 um
+     - sign-off, goals open (die area)
+     - +145.7
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 13,605 die, 23,278 cells
+     - 38.9% placed
+   * - :doc:`closure-1`
+     - ``7e1606f``
+     - ``bpu_top`` at 500.26 x 250.29 um
+     - sign-off, FAIL on hold
+     - +129.9
+     - 0
+     - -4.5 at FF
+     - 0
+     - 0
+     - 125,209 die
+     -
 
 .. toctree::
    :hidden:
@@ -241,3 +296,5 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    bank-discard-1
    route-1
    route-2
+   eco-1
+   closure-1

@@ -13,6 +13,12 @@ if {[file exists flow/$level/detail_route.tcl]} {
   source flow/$level/detail_route.tcl
 }
 
+# Hold slack in ps under which the stage repairs, read on the flow's own extraction, which a level may raise
+set hold_floor 0
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+
 # Extract a database's routed wires with the kit's rules in a session of its own, and read them at both corners.
 # Extraction rewrites every wire of the block that it reads, and the detailed router then breaks hundreds of nets,
 # so this session's own block is never extracted.
@@ -147,7 +153,7 @@ extract_routes 5_2_detail_route.odb
 set before [eco_figures]
 set after $before
 set misses [expr {[dict get $before "setup slow"] < 0 || [dict get $before "setup fast"] < 0 ||
-  [dict get $before "hold slow"] < 0 || [dict get $before "hold fast"] < 0 ||
+  [dict get $before "hold slow"] < $hold_floor || [dict get $before "hold fast"] < $hold_floor ||
   [dict get $before "slew misses"] > 0 || [dict get $before "capacitance misses"] > 0}]
 electrical_misses
 set inserted 0
@@ -216,8 +222,8 @@ if {$misses} {
     set figures [eco_figures]
     puts "Timing round $round: setup [dict get $figures "setup slow"] and [dict get $figures "setup fast"] ps, hold\
       [dict get $figures "hold slow"] and [dict get $figures "hold fast"] ps"
-    if {min([dict get $figures "setup slow"], [dict get $figures "setup fast"], [dict get $figures "hold slow"],
-      [dict get $figures "hold fast"]) >= 0} {
+    if {min([dict get $figures "setup slow"], [dict get $figures "setup fast"]) >= 0 &&
+      min([dict get $figures "hold slow"], [dict get $figures "hold fast"]) >= $hold_floor} {
       break
     }
   }
