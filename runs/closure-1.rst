@@ -285,3 +285,51 @@ The hold miss is a new short path: the port of ``scan_in[21]`` now stands above 
 die, and the flow's extraction read the path 4.5 ps more optimistically than sign-off. The ECO stage now repairs hold
 under a floor that a level may set (``flow/bpu_top/eco.tcl`` sets 10 ps). A trial of the changed stage on a copy of
 this top's routed database is recorded below. The top was not rebuilt with it in this run.
+
+Flat timing and clock tree
+--------------------------
+
+``make flat-timing`` and ``make clock-skew`` read the three levels' final netlists and parasitics as their sign-off
+runs wrote them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - setup, functional mode
+     - +40.9 ps
+     - +278.7 ps
+   * - hold, functional mode
+     - +10.0 ps
+     - +5.2 ps
+   * - setup, shift mode
+     - +613.0 ps
+     - +864.5 ps
+   * - hold, shift mode
+     - +10.0 ps
+     - +5.2 ps
+   * - clock insertion, every sink (at most 600 ps)
+     - 624.4 ps, FAIL
+     - 397.4 ps
+   * - skew across the registers (at most 100 ps)
+     - 113.3 ps, FAIL
+     - 78.2 ps
+
+Flat timing passes. The clock tree misses both limits at SS, against 557.4 and 90.5 ps in route-2. The latest sinks
+are the SRAM clocks of ``u_bank3`` and ``u_bank2`` (624.4 ps), and the earliest the top's row registers of
+``u_bank3`` (503.4 ps):
+
+.. code-block:: text
+
+   level    earliest   latest
+   bpu_top     503.4    585.9
+   u_bank0     545.5    604.4
+   u_bank1     551.1    610.0
+   u_index     553.4    616.6
+   u_bank2     564.1    623.0
+   u_bank3     565.5    624.4
+
+The trunk now spans a die 51 um wider, and the banks' own trees in their larger outline were not measured on their
+own. Both figures stand in ``signoff/pending`` under the script's key.
