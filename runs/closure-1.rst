@@ -284,7 +284,11 @@ The shrunken index unit is still the worst node on VSS, at 1.48%, and ``u_bank2`
 The hold miss is a new short path: the port of ``scan_in[21]`` now stands above ``u_bank3`` instead of across the
 die, and the flow's extraction read the path 4.5 ps more optimistically than sign-off. The ECO stage now repairs hold
 under a floor that a level may set (``flow/bpu_top/eco.tcl`` sets 10 ps). A trial of the changed stage on a copy of
-this top's routed database is recorded below. The top was not rebuilt with it in this run.
+this top's routed database (``/var/cache`` scratch folder, 4 threads) repaired hold with 16 buffers and read, on the
+flow's extraction before routing, setup +133.2 ps and +307.2 ps and hold +35.4 ps and +21.7 ps at SS and FF. It
+routed 55 nets again, of which 51 had changed, and its detailed routing was in its second pass (47 violations after
+the first) when this record was written, so its final figures are not known. The top was not rebuilt with the
+changed stage.
 
 Flat timing and clock tree
 --------------------------
