@@ -4,7 +4,7 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS. In the closing runs of runs/closure-1 (flow of `7e1606f`, sign-off limits as locked after the first full pass):
+The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS. In the closing runs of runs/closure-1 (flows of `67534fb` for the index unit to `7e1606f` for the top, sign-off limits as locked after the first full pass):
 
 - `bpu_index` passes every sign-off check in its new 53% outline (`SIGNOFF PASS`, 28 checks).
 - `bpu_bank` passes 27 checks, and `goals` is open on the die area alone. The full update-merging rule of the final RTL drop adds about 15,400 placed cells to a bank, seven times the estimate, and placed at 69.5% in the outline frozen at RTL freeze. Both revisions therefore share a 116.64 um square bank, in which the merged bank places at 55.0% and the base at 38.9%, and the top grows to 500.26 x 250.29 um. The locked outline goals of the bank and the top, and the base's utilization window, no longer state the outline, and stand in `signoff/pending`.
