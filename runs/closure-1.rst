@@ -286,9 +286,15 @@ die, and the flow's extraction read the path 4.5 ps more optimistically than sig
 under a floor that a level may set (``flow/bpu_top/eco.tcl`` sets 10 ps). A trial of the changed stage on a copy of
 this top's routed database (``/var/cache`` scratch folder, 4 threads) repaired hold with 16 buffers and read, on the
 flow's extraction before routing, setup +133.2 ps and +307.2 ps and hold +35.4 ps and +21.7 ps at SS and FF. It
-routed 55 nets again, of which 51 had changed, and its detailed routing was in its second pass (47 violations after
-the first) when this record was written, so its final figures are not known. The top was not rebuilt with the
-changed stage.
+routed 55 nets again, of which 51 had changed, and detailed routing ended at 0 violations (47 after the first pass)
+in 56 min under a loaded machine. On the flow's extraction after routing, hold reads +26.0 ps at SS and +18.1 ps at FF,
+and setup is unchanged. Sign-off did not run on it, and the top was not rebuilt with the changed stage.
+
+The sign-off run ended with ``SIGNOFF FAIL``: 25 checks pass, ``slack`` fails on the hold miss above, and ``drc``
+fails on 35 markers of V7.AUX.1 (V7 must be inside M7 and M8) from (208.75, 123.59), beside the south-east corner of
+``u_bank1``, in the 266 of 1,326 windows that the deck ran. The rule was clean in route-2, so the new grid's M7 to M8
+vias are the first suspect, but the markers were not analysed. ``levels`` and ``goals`` are open on the bank's and the
+top's die areas, which ``signoff/pending`` lists. Power is 276.0 mW.
 
 Flat timing and clock tree
 --------------------------

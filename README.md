@@ -9,7 +9,7 @@ The design is not signed off. Every level is built by `make` from the frozen RTL
 - `bpu_index` passes every sign-off check in its new 53% outline (`SIGNOFF PASS`, 28 checks).
 - `bpu_bank` passes 27 checks, and `goals` is open on the die area alone. The full update-merging rule of the final RTL drop adds about 15,400 placed cells to a bank, seven times the estimate, and placed at 69.5% in the outline frozen at RTL freeze. Both revisions therefore share a 116.64 um square bank, in which the merged bank places at 55.0% and the base at 38.9%, and the top grows to 500.26 x 250.29 um. The locked outline goals of the bank and the top, and the base's utilization window, no longer state the outline, and stand in `signoff/pending`.
 - The clock tree across the hierarchy misses its limits at SS (624.4 ps of insertion and 113.3 ps of skew, against 600 and 100 ps) on the top that grew with the bank row, and the cause has not been analysed yet. Flat timing passes in both modes.
-- `bpu_top` fails one check, hold at FF by 4.5 ps on one scan input (`scan_in[21]` to `u_bank3`), a short path that the new north-edge scan ports made. Its drop passes at 1.48% against 2.2%, and the setup and slew misses of route-2 are gone. The ECO stage now repairs hold under a 10 ps floor at the top. In a trial on a copy of the routed top its repair read +21.7 ps at FF with 16 buffers, but that trial's routing had not finished when this was written, and the top has not been rebuilt and signed off with it.
+- `bpu_top` fails two checks. `drc` finds 35 markers of one via rule (V7.AUX.1) beside `u_bank1`, not yet analysed. Hold at FF misses by 4.5 ps on one scan input (`scan_in[21]` to `u_bank3`), a short path that the new north-edge scan ports made. Its drop passes at 1.48% against 2.2%, and the setup and slew misses of route-2 are gone. The ECO stage now repairs hold under a 10 ps floor at the top. In a trial on a copy of the routed top it added 16 buffers and routed clean, with hold at +18.1 ps at FF on the flow's extraction, but the top has not been rebuilt and signed off with it.
 
 Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it. The merged revision has its RTL (`eco/merge.patch`), bench and model, and a placed and globally routed trial, but no sign-off configuration yet.
 
@@ -30,7 +30,7 @@ Each miss stands in `signoff/pending`, and each figure below names the run recor
 | top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (goal at most 100,830 um2 missed), channels 10.37 to 11.07 um | `make targets`, runs/closure-1 |
 | bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 55.0% merged, 38.9% base as placed | `make targets`, runs/closure-1 |
 | index outline | 3:2 at 53% | 101.09 x 67.50 um, 52.9% as placed | `make targets`, runs/closure-1 |
-| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions pass `drc` | runs/closure-1 |
+| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions pass `drc`; top 35 markers of V7.AUX.1 | runs/closure-1 |
 
 ## Outlines
 
@@ -80,7 +80,8 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-- Top hold at FF, -4.5 ps on `scan_in[21]` to `u_bank3/scan_in[0]`. The ECO stage's hold floor of 10 ps at the top repaired it to +21.7 ps before routing in a trial on a copy of the routed database, whose routing had not finished (runs/closure-1). The next top build will carry it.
+- Top hold at FF, -4.5 ps on `scan_in[21]` to `u_bank3/scan_in[0]`. The ECO stage's hold floor of 10 ps at the top repaired it to +18.1 ps on the flow's extraction in a trial on a copy of the routed database, routed clean (runs/closure-1). The next top build will carry it.
+- Top `drc`: 35 markers of V7.AUX.1 beside `u_bank1`, found with the new grid and not yet analysed.
 - The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`.
 - The merged revision has no sign-off configuration, build folder or routed database yet, and its `signoff` runs and hand-off views are still to come.
 - A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). The fix changes the frozen RTL and is not made.
