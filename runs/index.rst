@@ -275,12 +275,12 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    * - :doc:`closure-1`
      - ``7e1606f``
      - ``bpu_top`` at 500.26 x 250.29 um
-     - sign-off, FAIL on hold
+     - sign-off, FAIL on drc and hold
      - +129.9
      - 0
      - -4.5 at FF
      - 0
-     - 0
+     - 35 (V7.AUX.1)
      - 125,209 die
      -
 
