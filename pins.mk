@@ -15,12 +15,13 @@ $(addprefix pin-order-,$(LEVELS)): pin-order-%:
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/pin_order.tcl
 
 # The floorplan check of the placed index unit must fail on a pin order with one port moved by a track and on a
-# missing one. The case is kept one line off the committed file, so it must be rewritten with that file.
+# missing one. The moved case is made from the committed file, lookup_valid one M5 track (0.048 um) east.
 pin-order-cases:
 	@mkdir -p $(PIN_ORDER_CASES)
-	test "$$(diff <(grep -v '^#' $(PIN_ORDER_DIR)/bpu_index.pins) <(grep -v '^#' tests/cases/bpu_index_pin_moved.pins) | grep -c '^>')" = 1
-	! $(call pin_check,tests/cases/bpu_index_pin_moved.pins,moved)
-	grep -q "^FAIL  .* 1 differ: {lookup_valid at {south 42.156 M5 input}, listed at {south 42.204 M5 input}}" $(PIN_ORDER_CASES)/moved.log
+	awk '$$NF == "lookup_valid" { $$2 = sprintf("%.3f", $$2 + 0.048); moved++ } { print } END { exit moved != 1 }' \
+	  $(PIN_ORDER_DIR)/bpu_index.pins > $(PIN_ORDER_CASES)/moved.pins
+	! $(call pin_check,$(PIN_ORDER_CASES)/moved.pins,moved)
+	grep -q "^FAIL  .* 1 differ: {lookup_valid at {south " $(PIN_ORDER_CASES)/moved.log
 	! $(call pin_check,$(PIN_ORDER_CASES)/absent.pins,missing)
 	grep -q "^FAIL  pin order $(PIN_ORDER_CASES)/absent.pins missing" $(PIN_ORDER_CASES)/missing.log
 	@echo "pin-order-cases: the pin order check failed on each bad input"
