@@ -19,6 +19,8 @@ proc check {ok text} {
 # Targets of each level: utilization band, height over width, pins by side and span, SRAM arrangement
 set targets {
   bpu_bank {
+    # The band holds the base (38.9% as placed) in the outline sized for the merged bank at 55%. The specification's
+    # figure of about 50% for the base is judged by make targets, and its miss stands in signoff/pending.
     utilization {35 56}
     aspect {0.9 1.25}
     pins {
