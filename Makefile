@@ -191,14 +191,24 @@ include eco.mk
 include targets.mk
 include pins.mk
 
-# Every level from synthesis to GDS, the sign-off run of each, partitions first, and the own checks of the whole
-# hierarchy. Every step runs, and the target fails at the end if any of them failed.
+# Sign-off run of one level, as soon as its own database and views are built. A partition's run needs nothing of the
+# top, so under make -j it goes on while the top is built. SIGNOFF_FLAGS=--record writes the figures to runs/.
+SIGNOFF_FLAGS ?=
+.PHONY: $(addprefix signoff-,$(LEVELS))
+define signoff_rule
+signoff-$(1): $(2)
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call signoff_rule,$(level),views-$(level))))
+$(eval $(call signoff_rule,bpu_top,final-bpu_top))
+
+# Every level from synthesis to GDS, the sign-off run of each, and the own checks of the whole hierarchy. Every step
+# runs, and the target fails at the end if any of them failed. With make -j3 the partitions are built side by side,
+# and their sign-off runs go on while the top is built.
 .PHONY: signoff
-signoff: final-bpu_top
+signoff:
 	@failed=0; \
-	for level in $(PARTITIONS) bpu_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed=1; \
-	done; \
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(LEVELS)) || failed=1; \
 	$(MAKE) --no-print-directory -k targets flat-timing clock-skew partition-drop || failed=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \

@@ -198,10 +198,18 @@ proc balance_clock_tree {views passes} {
 }
 
 # Earliest and latest arrival in ps at the registers or partitions that a root clocks, partitions' own latency
-# included. Both are late arrivals at the slow corner, whose spread is the skew without the derates.
+# included, and the arrival that balancing matches: the middle of a group of registers, and a partition's latest sink.
+# All are late arrivals at the slow corner, whose spread is the skew without the derates.
+# A partition is matched by its latest sink, an SRAM, for two reasons measured on the routed top of runs/closure-1
+# (flat, from the clk port at SS): the partitions' views give their own latency 20 to 26 ps below what the flat netlist
+# shows behind a driven clock pin, since they are written with the pin undriven; and the estimate that the tree is
+# balanced on reads the top's register groups 8 to 77 ps late, while their spread after routing reached 83 ps. Matched
+# by the middle of their views, the partitions came out 40 ps later than the top's registers, and their SRAMs set an
+# insertion of 624.4 ps against 600.
 proc group_arrival {root views} {
   set first inf
   set last -inf
+  set block 0
   foreach pin [clock_leaves [[$root findITerm Y] getNet]] {
     set arrival [get_property $pin arrival_max_rise]
     set early 0.0
@@ -209,16 +217,17 @@ proc group_arrival {root views} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} {
       lassign [dict get $views [[$inst getMaster] getName]] early late
+      set block 1
     }
     set first [expr {min($first, $arrival + $early)}]
     set last [expr {max($last, $arrival + $late)}]
   }
-  return [list $first $last]
+  return [list $first $last [expr {$block ? $last : ($first + $last) / 2.0}]]
 }
 
 # Balance sets of groups, each entry being {root, its delay buffers, set}. In each set the latest group without delay
-# buffers sets the target, and every other group gains or loses delay buffers in front of its root until its middle
-# arrival meets it. The first pass takes a buffer for 30 ps, and each later pass the delay that a buffer gave in the
+# buffers sets the target, and every other group gains or loses delay buffers in front of its root until the arrival
+# that group_arrival gives it to match meets it. The first pass takes a buffer for 30 ps, and each later pass the delay that a buffer gave in the
 # pass before.
 proc balance_clock_roots {roots views passes} {
   global clock_delay_cell
@@ -231,8 +240,8 @@ proc balance_clock_roots {roots views passes} {
     set sets {}
     foreach entry $roots {
       lassign $entry root delays name
-      lassign [group_arrival $root $views] first last
-      dict set arrivals $root [expr {($first + $last) / 2.0}]
+      lassign [group_arrival $root $views] first last point
+      dict set arrivals $root $point
       dict set chains $root $delays
       dict set sets $root $name
     }

@@ -30,8 +30,61 @@ if {[file exists flow/$level/pdn.tcl]} {
   source flow/$level/pdn.tcl
 }
 
+# Remove the supply vias from M7 up that stand partly outside the straps that they join. Where a strap ends in a
+# channel within a cut of another layer's strap, pdngen still puts a via array of one row there, which the deck's
+# V7.AUX.1 (V7 must be inside M7 and M8) rejects. A via counts as inside when every corner of its box lies on a strap
+# of its net on both its layers. Below M7 a via may land on a partition's supply pin, which is no strap of the grid,
+# so those are not judged. The strap that such a via would join meets the other strap in full elsewhere, which
+# check_power_grid below confirms.
+proc remove_partial_supply_vias {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+        set params [[$box getBlockVia] getViaParams]
+        set layers [list [[$params getBottomLayer] getName] [[$params getTopLayer] getName]]
+        if {[[$params getBottomLayer] getRoutingLevel] < 7} continue
+        set inside 1
+        foreach layer $layers {
+          foreach {x y} [list [$box xMin] [$box yMin] [$box xMin] [$box yMax] [$box xMax] [$box yMin] [$box xMax] [$box yMax]] {
+            set covered 0
+            foreach rect [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : {}}] {
+              lassign $rect x0 y0 x1 y1
+              if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set covered 1
+                break
+              }
+            }
+            if {!$covered} {
+              set inside 0
+            }
+          }
+        }
+        if {!$inside} {
+          puts [format "Removing %s via %s at (%.3f, %.3f), partly outside its straps" [$net getName] \
+            [[$box getBlockVia] getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "Removed $removed supply vias partly outside their straps"
+}
+
 # Build the grid and check that every supply shape is joined
 pdngen
+remove_partial_supply_vias
 check_power_grid -net VDD
 check_power_grid -net VSS
 

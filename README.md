@@ -57,7 +57,7 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make flat-timing`, `make clock-skew` | setup and hold of the whole hierarchy from every level's final netlist and SPEF, and clock insertion and skew from the `clk` port to every register |
 | `scripts/check_xprop.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
-| `make signoff` | every level from synthesis to GDS, the sign-off run of each level, partitions first, then the targets, flat timing, clock tree, scan shift and four-state checks; it takes about four hours and fails at the end if any step failed |
+| `make -j3 signoff` | every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks; it takes about four hours and fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
 
 Results go to `build/`, which is not committed.
 
