@@ -65,6 +65,12 @@ define run_if_changed
 	fi
 endef
 
+# Partitions whose views and databases come from another build folder: the merged revision reuses the base's index
+# unit, whose RTL it does not change
+REUSED_PARTITIONS ?=
+REUSED_BUILD_DIR ?= build
+partition_dir = $(if $(filter $(1),$(REUSED_PARTITIONS)),$(REUSED_BUILD_DIR),$(BUILD_DIR))/$(1)
+
 # Rules of one level
 define level_rules
 $(1)_dir := $(BUILD_DIR)/$(1)
@@ -73,10 +79,11 @@ $(1)_orfs_results := $(abspath $(BUILD_DIR)/$(1)/orfs)/results/asap7/$(1)/base
 $(1)_settings := flow/common.mk flow/$(1)/config.mk
 $(1)_sdc := $($(1)_environment) constraints/$(1).sdc
 $(1)_layout := flow/layout.tcl flow/$(1)/layout.tcl flow/scripts/stage.tcl
-$(1)_views := $(foreach part,$($(1)_partitions),$(addprefix $(BUILD_DIR)/$(part)/views/$(part),.lef _slow.lib _typical.lib _fast.lib))
+$(1)_views := $(foreach part,$($(1)_partitions),$(addprefix $(call partition_dir,$(part))/views/$(part),.lef _slow.lib _typical.lib _fast.lib))
 $(1)_orfs_make := MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_orfs) \
-  NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR)) VIEWS_ROOT=$(abspath $(BUILD_DIR)) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR)) VIEWS_ROOT=$(abspath $(BUILD_DIR)) DONT_USE_CELLS='$(DONT_USE)' \
+  $(foreach part,$($(1)_partitions),VIEWS_DIR_$(part)=$(abspath $(call partition_dir,$(part))))
 
 .PHONY: vars-$(1) synth-$(1) place-$(1) check-$(1) clean-$(1) $(addsuffix -$(1),$(STAGES))
 
@@ -85,7 +92,7 @@ vars-$(1):
 	  rm -f $$($(1)_orfs)/objects/asap7/$(1)/base/vars.* && $$($(1)_orfs_make) vars && cp $$($(1)_orfs)/objects/asap7/$(1)/base/vars.tcl $$($(1)_dir)/vars.tcl && \
 	  $$($(1)_orfs_make) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p' > $$($(1)_dir)/rtl_files.txt)
 
-synth-$(1): vars-$(1) $(addprefix views-,$($(1)_partitions))
+synth-$(1): vars-$(1) $(addprefix views-,$(filter-out $(REUSED_PARTITIONS),$($(1)_partitions)))
 	$$(call run_if_changed,$$($(1)_dir)/1_synth.v,$$$$(cat $$($(1)_dir)/rtl_files.txt) $$($(1)_settings) $$($(1)_sdc) $$($(1)_views),$$($(1)_dir)/logs/1_synth.log,\
 	  rm -rf $$($(1)_orfs)/results $$($(1)_orfs)/logs $$($(1)_orfs)/reports && \
 	  $$($(1)_orfs_make) $$($(1)_orfs_results)/1_2_yosys.v && \
@@ -116,7 +123,8 @@ $(word $(2),$(STAGES))-$(1): $(word $(2),$(PREVIOUS))-$(1)
 	  LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/$(word $(2),$(STAGES)).tcl)
 endef
 
-# Abstract and timing views of a routed partition with its extracted parasitics, each corner in a session of its own
+# Abstract and timing views of a routed level with its extracted parasitics, each corner in a session of its own: a
+# partition's for the top, and the top's for chip integration
 define views_rule
 .PHONY: views-$(1)
 views-$(1): $(if $(filter place,$(VIEW_STAGE)),detail_place-$(1),final-$(1))
@@ -130,7 +138,7 @@ views-$(1): $(if $(filter place,$(VIEW_STAGE)),detail_place-$(1),final-$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(PARTITIONS),$(eval $(call views_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
 # Floorplan and scan check of the placed levels
 .PHONY: check
@@ -190,6 +198,7 @@ include ci.mk
 include eco.mk
 include targets.mk
 include pins.mk
+include handoff.mk
 
 # Sign-off run of one level, as soon as its own database and views are built. A partition's run needs nothing of the
 # top, so under make -j it goes on while the top is built. SIGNOFF_FLAGS=--record writes the figures to runs/.
@@ -202,16 +211,25 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call signoff_rule,$(level),views-$(level))))
 $(eval $(call signoff_rule,bpu_top,final-bpu_top))
 
-# Every level from synthesis to GDS, the sign-off run of each, and the own checks of the whole hierarchy. Every step
-# runs, and the target fails at the end if any of them failed. With make -j3 the partitions are built side by side,
-# and their sign-off runs go on while the top is built.
+# Every level of both revisions from synthesis to GDS, the sign-off run of each, the own checks of each hierarchy and
+# the hand-off views. Every step runs, and the target fails at the end if any of them failed. With make -j3 the
+# partitions are built side by side, and their sign-off runs go on while the tops are built. SIGNOFF_REVISIONS=base
+# leaves the merged revision out.
+SIGNOFF_REVISIONS ?= base merged
 .PHONY: signoff
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(LEVELS)) || failed=1; \
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(LEVELS)) \
+	  $(if $(filter merged,$(SIGNOFF_REVISIONS)),merged-signoff-bpu_bank merged-signoff-bpu_top) || failed=1; \
 	$(MAKE) --no-print-directory -k targets flat-timing clock-skew partition-drop || failed=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
+	if [ -n "$(filter merged,$(SIGNOFF_REVISIONS))" ]; then \
+	  $(MAKE) --no-print-directory -k merged-frozen merged-checks || failed=1; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(MERGED_DIR)/handoff HANDOFF_TOP_SIGNOFF=bpu_top-merged HANDOFF_SIGNOFF_DIR=$(BUILD_DIR)/signoff \
+	    BUILD_DIR=$(MERGED_DIR) REUSED_PARTITIONS='$(MERGED_REUSED)' REUSED_BUILD_DIR=$(BUILD_DIR) || failed=1; \
+	fi; \
 	exit $$failed

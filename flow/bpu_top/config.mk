@@ -11,8 +11,9 @@ export VERILOG_FILES = $(foreach module, \
   $(RTL_DIR)/$(module).sv)
 export SYNTH_BLACKBOXES = bpu_bank bpu_index
 
-# Partition views in place of the SRAM's
+# Partition views in place of the SRAM's, each from VIEWS_DIR_<level> where a revision reuses another build's
 export VIEWS_ROOT ?= $(PROJECT_ROOT)/build
-export ADDITIONAL_LEFS = $(foreach level, bpu_bank bpu_index, $(VIEWS_ROOT)/$(level)/views/$(level).lef)
-export ADDITIONAL_LIBS = $(foreach level, bpu_bank bpu_index, $(VIEWS_ROOT)/$(level)/views/$(level)_slow.lib)
-export ADDITIONAL_GDS = $(foreach level, bpu_bank bpu_index, $(VIEWS_ROOT)/$(level)/6_final.gds)
+partition_dir = $(or $(VIEWS_DIR_$(1)),$(VIEWS_ROOT)/$(1))
+export ADDITIONAL_LEFS = $(foreach level, bpu_bank bpu_index, $(call partition_dir,$(level))/views/$(level).lef)
+export ADDITIONAL_LIBS = $(foreach level, bpu_bank bpu_index, $(call partition_dir,$(level))/views/$(level)_slow.lib)
+export ADDITIONAL_GDS = $(foreach level, bpu_bank bpu_index, $(call partition_dir,$(level))/6_final.gds)

@@ -1,4 +1,4 @@
-# Partition views
+# Timing and abstract views of a level: a partition's for the top, and the top's for chip integration
 
 source flow/scripts/stage.tcl
 set corner $::env(VIEW_CORNER)
@@ -7,17 +7,33 @@ file mkdir $view_dir
 
 # Read one corner's libraries alone, since with several loaded the faster views get the slow clock-to-output
 source $::env(PLATFORM_TCL)
+# At the top, each partition's view of the same corner stands in for its slow one.
+set macro_libs [string map [list _slow.lib _$corner.lib] $::env(ADDITIONAL_LIBS)]
 switch $corner {
   slow { set libs $::env(LIB_FILES) }
-  typical { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
-  fast { set libs [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  typical { set libs [concat $::env(TC_NLDM_LIB_FILES) $macro_libs] }
+  fast { set libs [concat $::env(BC_NLDM_LIB_FILES) $macro_libs] }
 }
 foreach lib $libs {
   read_liberty $lib
 }
 
-# Leave the clock port undriven, since write_timing_model counts its driving cell into every arc
+# Leave the clock ports undriven, since write_timing_model counts their driving cell into every arc. The partitions'
+# environment leaves the clock out when ::timing_views is set; the top's drives every input, so its driving cells are
+# set here on the inputs that no clock enters by.
 set ::timing_views 1
+rename set_driving_cell sta_set_driving_cell
+proc set_driving_cell {args} {
+  set ports [lindex $args end]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap pin [get_property $clock sources] {get_full_name $pin}]
+  }
+  set data_ports [lmap port $ports {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+  if {[llength $data_ports] > 0} {
+    sta_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
+  }
+}
 
 # Read the routed database with its extracted wires and the tree built, so that the clock is propagated and the
 # budgets follow the tree. The placed database gives estimates with an ideal clock, for runs that stop at placement.
