@@ -2,9 +2,9 @@
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
+.PHONY: ci ci-frozen-cases ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
 
-ci: ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged check-bpu_bank scan-shift-bpu_bank ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
+ci: ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-frozen-cases check-bpu_bank scan-shift-bpu_bank ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
 	@echo "ci: every check passed"
 
 # Bench and mutants of each level, the partitions tested where they stand
@@ -14,6 +14,10 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 # Bench on the merged revision's copy of the RTL, which signoff does not yet run
 ci-bench-merged:
 	$(MAKE) --no-print-directory merged-bench
+
+# The merged revision's comparison of macro placement and power grid, on the placed bank and a copy with a moved SRAM
+ci-frozen-cases: place-bpu_bank
+	$(MAKE) --no-print-directory merged-frozen-cases FROZEN_CASE_SOURCE=$(BUILD_DIR)/bpu_bank/3_place.odb
 
 # Constraints and taps of the main partition after global placement
 ci-early-bpu_bank: global_place-bpu_bank

@@ -60,12 +60,16 @@ merged-frozen:
 	done; \
 	exit $$failed
 
-# The comparison must fail on a copy of the base bank with one SRAM moved by one placement site
+# The comparison must pass on a database against itself and fail on a copy of it with one SRAM moved by one placement
+# site. CI gives it the placed bank.
+FROZEN_CASE_SOURCE ?= $(BUILD_DIR)/bpu_bank/6_final.odb
 merged-frozen-cases:
 	@mkdir -p $(FROZEN_CASES)
-	CASE_SOURCE=$(BUILD_DIR)/bpu_bank/6_final.odb CASE_ODB=$(FROZEN_CASES)/moved_macro.odb \
+	$(call frozen_check,$(FROZEN_CASE_SOURCE),$(FROZEN_CASE_SOURCE)) > $(FROZEN_CASES)/same.log 2>&1
+	tail -1 $(FROZEN_CASES)/same.log | grep -q "^FROZEN PASS"
+	CASE_SOURCE=$(FROZEN_CASE_SOURCE) CASE_ODB=$(FROZEN_CASES)/moved_macro.odb \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/frozen_moved_macro.tcl
-	! $(call frozen_check,$(BUILD_DIR)/bpu_bank/6_final.odb,$(FROZEN_CASES)/moved_macro.odb) > $(FROZEN_CASES)/moved_macro.log 2>&1
+	! $(call frozen_check,$(FROZEN_CASE_SOURCE),$(FROZEN_CASES)/moved_macro.odb) > $(FROZEN_CASES)/moved_macro.log 2>&1
 	grep -q "^FROZEN FAIL macro .* moved" $(FROZEN_CASES)/moved_macro.log
 	@echo "merged-frozen-cases: the comparison failed on the moved macro"
 

@@ -10,28 +10,39 @@ in Specification.
 Hand-off views
 --------------
 
-The views of every level are written by ``make views`` from the routed databases, once the flow of that level reaches
-routing. You need only the top's views to place the block. The partition views are the ones that the top was closed
-with, and they come along for flat timing and for debugging. The partition port budgets are in Specification.
+``make handoff`` collects the views of the base revision in ``build/handoff``, and ``make signoff`` also collects the
+merged revision's in ``build/merged/handoff``. Each folder has a ``SHA256SUMS`` file. You need only the top's views to
+place the block. The partition views are the ones that the top was closed with, and they come along for flat timing
+and for debugging.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - full layout of the level, the partitions included in the top's
-   * - LEF abstract
-     - outline, pins and blockages, with the supply pins on the top metal of the level
-   * - Liberty
-     - one file per corner, SS (0.63 V, 100 C) and FF, with the port timing of the level
-   * - netlist
-     - gate-level Verilog after scan stitching and routing
-   * - SPEF
-     - extracted parasitics of the routed level
-   * - SDC
-     - one file per mode, ``func`` and ``shift``, with the clocks and port budgets below
+   * - ``bpu_top/bpu_top.gds``
+     - full layout, the partitions included
+   * - ``bpu_top/bpu_top.lef``
+     - abstract: outline, pins and blockages, with the supply pins on the top's straps
+   * - ``bpu_top/bpu_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT and FF, each written in a session with that corner alone, from the
+       routed database and the flow's extraction, with the clock ports undriven so that no driving cell is counted
+       into the arcs
+   * - ``bpu_top/bpu_top.v``
+     - gate-level netlist after scan stitching and routing, the partitions as instances
+   * - ``bpu_top/bpu_top_SS.spef``, ``bpu_top_FF.spef``
+     - parasitics of the top as sign-off extracted them at SS and FF
+   * - ``bpu_top/constraints/``
+     - SDC by mode, ``bpu_top.func.sdc`` and ``bpu_top.shift.sdc``, with ``bpu_top.sdc`` and ``top.sdc`` that they
+       source from a folder ``constraints/``. ``top.sdc`` takes the mean register clock arrival from a helper of the
+       sign-off tool (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``); outside this machine, replace those two lines
+       with your tool's latency of the ``clk`` and ``hclk`` registers
+   * - ``bpu_top/bpu_top.pins``
+     - pin order, described below
+   * - ``bpu_bank/``, ``bpu_index/``
+     - each partition's abstract, timing model at SS, TT and FF, pin order, and its port budgets: its SDC by mode with
+       the environment that they source (``partition.sdc``)
 
 Every timing arc that passes through an SRAM rests on the kit's typical-only SRAM view, so such arcs are estimates. At
 the top no port path passes through an SRAM, because the rows are registered at the pins.
@@ -110,8 +121,23 @@ Clock and reset
 needed.
 
 ``rst_n`` is asynchronous and may fall or rise at any time. Keep ``clk`` running while it is low, and hold it low for
-at least two ``clk`` cycles, because every register is reset synchronously behind a two-stage synchronizer. After it
-rises, wait for ``lookup_ready`` before you send lookups or retires.
+at least three ``clk`` cycles, because every register is reset synchronously behind a two-stage synchronizer and a
+reset that the synchronizer holds for one cycle only can leave a queue one credit short (Known limits). After it rises,
+wait for ``lookup_ready`` before you send lookups or retires.
+
+Each reset alone, and the first access after it:
+
+- Core reset alone: the core stops taking lookups and retires by the fourth ``clk`` edge after ``rst_n`` falls
+  (``lookup_ready`` 0). Each table half then writes 0 to its 128 rows, which takes 128 cycles after the synchronized
+  reset ends. ``lookup_ready`` rises once every bank has finished and a configuration transfer has completed. A lookup
+  or retire in the first cycle with ``lookup_ready`` at 1 is taken. The AHB-Lite port keeps working throughout:
+  ``STATUS``, ``TRAINED`` and ``DROPPED`` read 0 from the third ``hclk`` edge after the core reset takes effect until
+  the core sends new values.
+- Fabric reset alone: ``hresetn`` returns ``CONTROL`` and ``THRESHOLD`` to their reset values, and the slave takes no
+  transfer while it is low. A transfer in the first ``hclk`` cycle after it rises completes normally. The core keeps
+  running with the configuration that it last received until the first configuration transfer after the reset.
+
+Interface, section Resets, gives the cycle-exact rules.
 
 ``hresetn`` may be asserted at any time, and it must be released in step with ``hclk``, as the AHB-Lite bus reset
 normally is. It is timed as an ``hclk`` input within the AHB-Lite budget. Keep ``hclk`` running while it is low.
@@ -172,14 +198,73 @@ flow, so the chain lengths come with the netlist of each revision.
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The block carries its own M8 and M9 mesh over the whole outline and is fed at
-bump sites that the top's power grid places over it. The LEF abstract carries these sites as M9 supply pins, and your
-bump map must put a ``VDD`` or ``VSS`` bump on each. The block's static drop stays within 3% a rail, counted from the
-bumps, with 1.8 mW drawn by every SRAM and each bump spread over a pad-sized area of the straps. The drop above the
-bumps belongs to the chip.
+The supply nets are ``VDD`` and ``VSS``. The block carries its own M8 and M9 mesh over the whole outline, 2 um
+straps every 5.4 um on each layer, VDD and VSS alternating, and is fed at bump sites over it. The sign-off runs
+feed each rail at the sites of a 45 um array with VDD and VSS alternating, each site a 25 um pad on the M9 straps of
+its rail; the points are listed in ``signoff/bpu_top.power.toml``. Your bump map must put a bump of the same rail on
+each of those sites, or the drop below is not what you get. The LEF abstract carries the M9 straps as supply pins.
+
+The specification allows 3% of static drop a rail from the bumps to any cell or SRAM, with 1.8 mW drawn by every
+SRAM. It is split as 0.8% inside each partition, from its M6 supply pins, and 2.2% in the top, from the bumps to the
+partitions' supply pins and to the top's own cells. Each share is signed off at its level (runs/index.rst gives the
+figures of each run). The drop above the bumps belongs to the chip.
 
 Signals inside the block use every layer up to M7, and M8 and M9 carry its mesh, so route none of the chip's signals
 over it.
+
+AHB-Lite registers
+------------------
+
+The slave has no wait states and always answers OKAY. Every access is a 32-bit word access at a word-aligned offset
+from the block's base address, which the fabric's decoder gives through ``hsel``. Interface, section AHB-Lite
+registers, gives the fields and the transfer rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - offset
+     - register
+     - access
+     - use
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - lookup and training enables, both 1 after reset
+   * - 0x04
+     - ``THRESHOLD``
+     - RW
+     - training threshold, 38 after reset
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - core ready
+   * - 0x0C
+     - ``TRAINED``
+     - RO
+     - trained branches
+   * - 0x10
+     - ``DROPPED``
+     - RO
+     - dropped branches and discarded updates
+
+A written value is in use in the core no more than 64 ``clk`` cycles after its data phase, and the read-only copies are
+no more than 64 ``clk`` cycles old.
+
+Known limits
+------------
+
+- A core reset that the synchronizer holds for one cycle only can leave a table half with one credit more than its
+  queue has entries (design review DR-26, open). Hold ``rst_n`` low for at least three ``clk`` cycles.
+- Timing arcs through the SRAMs rest on the kit's typical-only SRAM view, and the SRAM itself is the kit's
+  ``fakeregfile_128x64``, a placeholder with no silicon behind it.
+- ``top.sdc`` takes the mean register clock arrival from a helper of the sign-off tool on this machine (Hand-off
+  views).
+- The outlines of the bank and the top are larger than the outlines that were frozen at RTL freeze, because the full
+  update-merging rule needs a larger bank; both revisions share the larger outline. README and signoff/pending give
+  the figures.
+- The README's targets table and signoff/pending list every target that is not met, with its figure and the run that
+  gave it.
 
 Revisions
 ---------
