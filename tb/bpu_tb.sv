@@ -950,9 +950,12 @@ module bpu_tb;
   endtask
 
   // Test: train
+  localparam int SATURATE_STEPS = 140;
+
   task automatic test_train();
     logic [127:0] rows;
     retire_item_t item;
+    logic [2:0] slot;
     logic rise;
     $display("train: 96 records at random rows");
     image_tracking = 1'b1;
@@ -970,8 +973,9 @@ module bpu_tb;
     retire_mode = RETIRE_QUEUE;
     wait_queues();
 
-    // Records 96 and 97 lie in half 0 of every table, 98 and 99 in half 1
-    $display("train: saturate at +127 and -128 in both halves of every table");
+    // Records 96 and 97 lie in half 0 of every table, 98 and 99 in half 1. Each pair of a retire cycle falls in
+    // both halves, so the base takes it in one cycle too.
+    $display("train: saturate every slot at +127 and -128 in both halves of every table");
     for (int i = 96; i < 100; i++) begin
       rows = random_wide();
       for (int t = 0; t < TABLES; t++) begin
@@ -980,22 +984,27 @@ module bpu_tb;
       push_record({9'h021, 7'(i)}, rows);
     end
     wait_queues();
-    for (int i = 0; i < 146; i++) begin
-      rise = (i < 140 || i > 141);
+
+    // Step each slot in turn towards its limit, two steps back near the end, then back onto the limit
+    for (int i = 0; i < SLOTS * SATURATE_STEPS; i++) begin
+      slot = 3'(i % SLOTS);
+      rise = (i / SLOTS < SATURATE_STEPS - 6 || i / SLOTS > SATURATE_STEPS - 5);
       item = empty_retire();
-      push_retire_lane(item, 0, {9'h021, 7'd96}, 3'd2, rise, rise ? 12'hFFF : 12'h005);
-      push_retire_lane(item, 1, {9'h021, 7'd97}, 3'd5, !rise, rise ? 12'h100 : 12'hF00);
-      push_retire_lane(item, 2, {9'h021, 7'd98}, 3'd6, rise, rise ? 12'hFFF : 12'h005);
-      push_retire_lane(item, 3, {9'h021, 7'd99}, 3'd1, !rise, rise ? 12'h100 : 12'hF00);
+      push_retire_lane(item, 0, {9'h021, 7'd96}, slot, rise, rise ? 12'hFFF : 12'h005);
+      push_retire_lane(item, 1, {9'h021, 7'd98}, slot, rise, rise ? 12'hFFF : 12'h005);
+      push_retire_lane(item, 2, {9'h021, 7'd97}, slot, !rise, rise ? 12'h100 : 12'hF00);
+      push_retire_lane(item, 3, {9'h021, 7'd99}, slot, !rise, rise ? 12'h100 : 12'hF00);
       retire_queue.push_back(item);
-      retire_queue.push_back(empty_retire());
       retire_queue.push_back(empty_retire());
     end
     wait_queues();
     for (int t = 0; t < TABLES; t++) begin
-      if (image[t][snap_rows[96][8*t +: 8]][2] != 8'sd127 || image[t][snap_rows[97][8*t +: 8]][5] != -8'sd128 ||
-          image[t][snap_rows[98][8*t +: 8]][6] != 8'sd127 || image[t][snap_rows[99][8*t +: 8]][1] != -8'sd128) begin
-        fail($sformatf("the saturation sequence did not end at +127 and -128 in table %0d of the weight image", t));
+      for (int s = 0; s < SLOTS; s++) begin
+        if (image[t][snap_rows[96][8*t +: 8]][s] != 8'sd127 || image[t][snap_rows[98][8*t +: 8]][s] != 8'sd127 ||
+            image[t][snap_rows[97][8*t +: 8]][s] != -8'sd128 || image[t][snap_rows[99][8*t +: 8]][s] != -8'sd128) begin
+          fail($sformatf("the saturation sequence did not end at +127 and -128 in table %0d slot %0d of the weight image",
+                         t, s));
+        end
       end
     end
 
@@ -2833,6 +2842,436 @@ module bpu_tb;
     dropped_total += discarded;
   endtask
 
+  // Folds at every queue position. A lookup of word 0 of the held half of every table keeps that half's queue in
+  // place, so the queue holds exactly what the events put in it. Lookups of one word in consecutive cycles then take
+  // its entries one at a time, and each returns the row as written before the entry that it takes, which shows
+  // exactly which requests shared an entry.
+  localparam logic [8:0] ROUND_EPOCH = 9'h17E;
+  localparam int ROUND_SLOT = 44;
+  localparam int OTHER_HALF = -1;
+  localparam int NO_BRANCH = -2;
+  localparam int OTHER_WORD = 127;
+  localparam int FILLERS = 18;
+  localparam int NEIGHBOUR_ROUNDS = 14;
+  localparam int ROUND_DRAIN = 32;
+
+  bit    merged_revision;
+  bit    merged_revision_first;
+  int    queue_depth;
+  int    phase_words[$];
+  int    event_branches[$];
+  int    event_word[$];
+  int    event_lane[$];
+  bit    event_taken[$];
+  int    round_observed[$];
+  int    model_word[$];
+  int    model_count[$];
+  int    model_lane[$];
+  bit    model_taken[$];
+  string model_folds;
+
+  // Phase p holds half (t + p) mod 2 of table t
+  function automatic int held_half(input int table_index, input int phase);
+    return (table_index + phase) % 2;
+  endfunction
+
+  function automatic logic [127:0] phase_rows(input int word, input int phase);
+    logic [127:0] rows;
+    for (int t = 0; t < TABLES; t++) begin
+      if (word == OTHER_HALF) begin
+        rows[8*t +: 8] = {7'(OTHER_WORD), 1'(1 - held_half(t, phase))};
+      end else begin
+        rows[8*t +: 8] = {7'(word), 1'(held_half(t, phase))};
+      end
+    end
+    return rows;
+  endfunction
+
+  // Each phase word has its own snapshot slot, and the other half's word the first one
+  function automatic logic [15:0] phase_tag(input int word, input int phase);
+    int slot;
+    slot = ROUND_SLOT;
+    foreach (phase_words[i]) begin
+      if (phase_words[i] == word) begin
+        slot = ROUND_SLOT + 1 + i;
+      end
+    end
+    return {ROUND_EPOCH + 9'(phase), 7'(slot)};
+  endfunction
+
+  function automatic bit word_free(input int word);
+    return word > 0 && word < 128 && word != OTHER_WORD && !(word inside {phase_words});
+  endfunction
+
+  // One retire cycle: a branch alone, or a pair with branch 0 first
+  function automatic void add_event(input int word0, input int lane0, input bit taken0, input int word1 = NO_BRANCH,
+                                    input int lane1 = 0, input bit taken1 = 1'b0);
+    event_branches.push_back((word1 == NO_BRANCH) ? 1 : 2);
+    event_word.push_back(word0);
+    event_lane.push_back(lane0);
+    event_taken.push_back(taken0);
+    event_word.push_back(word1);
+    event_lane.push_back(lane1);
+    event_taken.push_back(taken1);
+  endfunction
+
+  // Place one request by the fold rule: into the youngest entry of its word if that entry has room and holds no
+  // request on the same lane in the other direction, else into a new entry behind every other
+  function automatic void model_push(input int word, input int lane, input bit taken, input int branch);
+    int youngest;
+    youngest = -1;
+    for (int i = 0; i < model_word.size(); i++) begin
+      if (model_word[i] == word) begin
+        youngest = i;
+      end
+    end
+    if (merged_revision && youngest >= 0 && model_count[youngest] == 1 &&
+        !(model_lane[2*youngest] == lane && model_taken[2*youngest] != taken)) begin
+      model_count[youngest] = 2;
+      model_lane[2*youngest+1] = lane;
+      model_taken[2*youngest+1] = taken;
+      model_folds = $sformatf("%s %0d(%0d)", model_folds, youngest, branch);
+      return;
+    end
+    model_word.push_back(word);
+    model_count.push_back(1);
+    model_lane.push_back(lane);
+    model_lane.push_back(0);
+    model_taken.push_back(taken);
+    model_taken.push_back(1'b0);
+  endfunction
+
+  function automatic void place_events();
+    model_word.delete();
+    model_count.delete();
+    model_lane.delete();
+    model_taken.delete();
+    model_folds = "";
+    foreach (event_branches[e]) begin
+      for (int b = 0; b < event_branches[e]; b++) begin
+        if (event_word[2*e+b] != OTHER_HALF) begin
+          model_push(event_word[2*e+b], event_lane[2*e+b], event_taken[2*e+b], b);
+        end
+      end
+    end
+  endfunction
+
+  // Row of a word after the first count entries of that word
+  function automatic logic [63:0] model_row(input logic [63:0] row, input int word, input int count);
+    int taken_entries;
+    taken_entries = 0;
+    for (int i = 0; i < model_word.size(); i++) begin
+      if (model_word[i] == word && taken_entries < count) begin
+        row = step_row(row, model_lane[2*i], model_taken[2*i]);
+        if (model_count[i] == 2) begin
+          row = step_row(row, model_lane[2*i+1], model_taken[2*i+1]);
+        end
+        taken_entries++;
+      end
+    end
+    return row;
+  endfunction
+
+  task automatic round_lookup(input int word, input int phase, input int check);
+    merge_serial++;
+    push_lookup({9'h160 + 9'(merge_serial / 27), 7'(100 + merge_serial % 27)}, 48'h0,
+                history_for_rows(phase_rows(word, phase), 48'h0), check);
+  endtask
+
+  // Run the events with the held halves' read ports held, then read each observed word's entries one at a time.
+  // With decide set, the rows of the first observed word also tell the revision, which every table must agree on.
+  task automatic fold_round(input int phase, input string name, input bit decide = 1'b0);
+    logic [63:0] start [$];
+    int lookups [$];
+    int requests;
+    int hold;
+    int reads;
+    int index;
+    int merged_tables;
+    int base_tables;
+    logic [63:0] one_step;
+    logic [63:0] wanted;
+    logic [63:0] seen;
+    retire_item_t item;
+
+    // Count the requests of the held halves and of each observed word
+    requests = 0;
+    foreach (event_branches[e]) begin
+      for (int b = 0; b < event_branches[e]; b++) begin
+        requests += (event_word[2*e+b] != OTHER_HALF) ? 1 : 0;
+      end
+    end
+    reads = 0;
+    foreach (round_observed[o]) begin
+      lookups.push_back(2);
+      foreach (event_branches[e]) begin
+        for (int b = 0; b < event_branches[e]; b++) begin
+          lookups[o] += (event_word[2*e+b] == round_observed[o]) ? 1 : 0;
+        end
+      end
+      reads += lookups[o];
+      for (int t = 0; t < TABLES; t++) begin
+        start.push_back(image_row(t, {7'(round_observed[o]), 1'(held_half(t, phase))}));
+      end
+    end
+    hold = 2 + 2 * event_branches.size() + merge_latency + 8;
+    if (requests > queue_depth || hold + reads > BLOCKED_LIMIT - 16) begin
+      fail($sformatf("merge: %s needs %0d requests in %0d cycles", name, requests, hold + reads));
+    end
+
+    // Hold the port, retire the events, then look up each observed word once per request and twice more
+    recorded_rows.delete();
+    for (int k = 0; k < hold; k++) begin
+      round_lookup(0, phase, CHECK_TAG);
+    end
+    foreach (round_observed[o]) begin
+      for (int j = 0; j < lookups[o]; j++) begin
+        round_lookup(round_observed[o], phase, CHECK_RECORD);
+      end
+    end
+    retire_queue.push_back(empty_retire());
+    foreach (event_branches[e]) begin
+      item = empty_retire();
+      for (int b = 0; b < event_branches[e]; b++) begin
+        push_retire_lane(item, b, phase_tag(event_word[2*e+b], phase), 3'(event_lane[2*e+b]), event_taken[2*e+b],
+                         wrong_sum(event_taken[2*e+b]));
+      end
+      retire_queue.push_back(item);
+      retire_queue.push_back(empty_retire());
+    end
+    wait_queues();
+    wait_cycles(ROUND_DRAIN);
+    if (recorded_rows.size() != reads) begin
+      fail($sformatf("merge: %s: %0d of %0d lookups returned", name, recorded_rows.size(), reads));
+      return;
+    end
+
+    // Tell the revision from the third lookup of the first word: both of its first two requests, or the first alone
+    if (decide) begin
+      merged_tables = 0;
+      base_tables = 0;
+      merged_revision = 1'b1;
+      place_events();
+      for (int t = 0; t < TABLES; t++) begin
+        one_step = step_row(start[t], model_lane[0], model_taken[0]);
+        merged_tables += (recorded_rows[2][64*t +: 64] === model_row(start[t], round_observed[0], 1)) ? 1 : 0;
+        base_tables += (recorded_rows[2][64*t +: 64] === one_step) ? 1 : 0;
+      end
+      if (phase == 0) begin
+        merged_revision = (merged_tables > base_tables);
+      end else begin
+        merged_revision = merged_revision_first;
+      end
+      $display("merge: phase %0d, %0d tables show the two requests written together and %0d one at a time", phase,
+               merged_tables, base_tables);
+      if ((merged_revision ? merged_tables : base_tables) != TABLES) begin
+        fail($sformatf("merge: phase %0d, the tables disagree on whether one entry holds two requests", phase));
+      end
+      merged_revision_first = merged_revision;
+    end
+
+    // Compare every lookup with the row after the entries that earlier lookups took
+    place_events();
+    index = 0;
+    foreach (round_observed[o]) begin
+      for (int j = 0; j < lookups[o]; j++) begin
+        for (int t = 0; t < TABLES; t++) begin
+          wanted = model_row(start[TABLES*o + t], round_observed[o], (j > 0) ? j - 1 : 0);
+          seen = recorded_rows[index][64*t +: 64];
+          if (seen !== wanted) begin
+            fail($sformatf("merge: %s, lookup %0d of word %0d, table %0d half %0d: %h, expected %h (folds at%s)",
+                           name, j, round_observed[o], t, held_half(t, phase), seen, wanted, model_folds));
+          end
+        end
+        index++;
+      end
+    end
+    $display("  %s: %0d requests in %0d entries, folds at%s", name, requests, model_word.size(),
+             (model_folds == "") ? " none" : model_folds);
+    event_branches.delete();
+    event_word.delete();
+    event_lane.delete();
+    event_taken.delete();
+    round_observed.delete();
+  endtask
+
+  // Draw a phase's words: a probe word, its complement and their fourteen one-bit neighbours; a word and its seven
+  // one-bit neighbours; one more word; and the fillers
+  task automatic draw_phase_words(output int probe, output int anchor, output int spare, output int fillers [$]);
+    int group [$];
+    bit usable;
+    phase_words.delete();
+    fillers.delete();
+    do begin
+      probe = int'($urandom_range(126, 1));
+      group.delete();
+      group.push_back(probe);
+      group.push_back(probe ^ 127);
+      for (int j = 0; j < 7; j++) begin
+        group.push_back(probe ^ (1 << j));
+        group.push_back(probe ^ 127 ^ (1 << j));
+      end
+      usable = 1'b1;
+      foreach (group[i]) begin
+        usable &= word_free(group[i]);
+      end
+    end while (!usable);
+    foreach (group[i]) begin
+      phase_words.push_back(group[i]);
+    end
+    do begin
+      anchor = int'($urandom_range(126, 1));
+      group.delete();
+      group.push_back(anchor);
+      for (int j = 0; j < 7; j++) begin
+        group.push_back(anchor ^ (1 << j));
+      end
+      usable = 1'b1;
+      foreach (group[i]) begin
+        usable &= word_free(group[i]);
+      end
+    end while (!usable);
+    foreach (group[i]) begin
+      phase_words.push_back(group[i]);
+    end
+    do begin
+      spare = int'($urandom_range(126, 1));
+    end while (!word_free(spare));
+    phase_words.push_back(spare);
+    while (fillers.size() < FILLERS) begin
+      fillers.push_back(int'($urandom_range(126, 1)));
+      if (!word_free(fillers[$])) begin
+        void'(fillers.pop_back());
+      end else begin
+        phase_words.push_back(fillers[$]);
+      end
+    end
+  endtask
+
+  // Check the image of every word of the phase, which also writes their records
+  task automatic check_phase_rows(input int phase);
+    check_image_rows(phase_rows(OTHER_HALF, phase), phase_tag(OTHER_HALF, phase));
+    foreach (phase_words[i]) begin
+      check_image_rows(phase_rows(phase_words[i], phase), phase_tag(phase_words[i], phase));
+    end
+    wait_queues();
+    wait_cycles(LOOKUP_LATENCY + 2);
+  endtask
+
+  // Queue k single-request entries of distinct words, two a cycle
+  function automatic void add_fillers(input int fillers [$], input int count);
+    for (int m = 0; m < count; m += 2) begin
+      if (m + 1 < count) begin
+        add_event(fillers[m], int'($urandom_range(7, 0)), 1'($urandom), fillers[m+1], int'($urandom_range(7, 0)),
+                  1'($urandom));
+      end else begin
+        add_event(fillers[m], int'($urandom_range(7, 0)), 1'($urandom));
+      end
+    end
+  endfunction
+
+  // Direction of a request that must fold: that of the first request when it shares its lane
+  function automatic bit fold_taken(input int lane, input int first_lane, input bit first_taken);
+    return (lane == first_lane) ? first_taken : 1'($urandom);
+  endfunction
+
+  // Sweep: k fillers, then a pair that makes two entries (k, k + 1) of words one bit apart, a pair whose branch 1
+  // folds into entry k + 1 while branch 0 makes entry k + 2, a branch alone that folds into entry k, and a pair whose
+  // branch 1 alone reaches the half and folds into entry k + 2. The branch 1 fold of every fourth k meets the
+  // opposite direction on its lane and takes an entry of its own instead. Fewer events fit as the queue fills.
+  task automatic sweep_round(input int phase, input int k, input int anchor, input int spare, input int fillers [$]);
+    int room;
+    int first_word;
+    int second_word;
+    int lane [3];
+    bit taken [3];
+    int fold_lane [3];
+    bit against;
+
+    room = queue_depth - k;
+    first_word = anchor;
+    second_word = anchor ^ (1 << ((k + 3 * phase) % 7));
+    for (int i = 0; i < 3; i++) begin
+      lane[i] = int'($urandom_range(7, 0));
+      taken[i] = 1'($urandom);
+    end
+    fold_lane[0] = (2 * k + phase) % 8;
+    fold_lane[1] = (2 * k + 1 + phase) % 8;
+    fold_lane[2] = (2 * k + 3 + phase) % 8;
+    against = (k % 4 == 3);
+    add_fillers(fillers, k);
+    if (room >= 3) begin
+      add_event(first_word, lane[0], taken[0], second_word, lane[1], taken[1]);
+    end else begin
+      add_event(first_word, lane[0], taken[0]);
+    end
+    if (room >= 4) begin
+      add_event(spare, lane[2], taken[2], second_word, against ? lane[1] : fold_lane[1],
+                against ? !taken[1] : fold_taken(fold_lane[1], lane[1], taken[1]));
+      round_observed.push_back(spare);
+    end
+    if (room == 2 || room == 3 || room >= 5) begin
+      add_event(first_word, fold_lane[0], fold_taken(fold_lane[0], lane[0], taken[0]));
+    end
+    if (room >= 6) begin
+      add_event(OTHER_HALF, int'($urandom_range(7, 0)), 1'($urandom), spare, fold_lane[2],
+                fold_taken(fold_lane[2], lane[2], taken[2]));
+    end
+    round_observed.push_front(first_word);
+    if (room >= 3) begin
+      round_observed.push_back(second_word);
+    end
+    fold_round(phase, $sformatf("phase %0d, %0d queued", phase, k));
+  endtask
+
+  // Neighbours: the fourteen one-bit neighbours of the probe word and of its complement, two new entries a cycle, in
+  // an order turned by the round, so that over the rounds each position holds each bit of each direction once. Then
+  // a pair of the two probe words, which take entries of their own, and the pair swapped, which folds into them.
+  task automatic neighbour_round(input int phase, input int turn, input int probe);
+    int neighbours [14];
+    int origin;
+    for (int m = 0; m < 14; m++) begin
+      origin = ((m + turn) % 2 == 0) ? probe : probe ^ 127;
+      neighbours[m] = origin ^ (1 << ((m / 2 + turn) % 7));
+    end
+    for (int m = 0; m < 14; m += 2) begin
+      add_event(neighbours[m], int'($urandom_range(7, 0)), 1'($urandom), neighbours[m+1], int'($urandom_range(7, 0)),
+                1'($urandom));
+    end
+    add_event(probe, 2, 1'b1, probe ^ 127, 5, 1'b0);
+    add_event(probe ^ 127, 6, 1'b1, probe, 1, 1'b0);
+    round_observed.push_back(probe);
+    round_observed.push_back(probe ^ 127);
+    fold_round(phase, $sformatf("phase %0d, neighbours turned by %0d", phase, turn));
+  endtask
+
+  task automatic fold_positions();
+    int probe;
+    int anchor;
+    int spare;
+    int fillers [$];
+    for (int phase = 0; phase < 2; phase++) begin
+      draw_phase_words(probe, anchor, spare, fillers);
+      $display("merge: phase %0d, half (t + %0d) mod 2 of table t held, probe word %0d, anchor word %0d", phase,
+               phase, probe, anchor);
+      check_phase_rows(phase);
+
+      // Two requests of one word on different lanes, which the merged revision writes together
+      add_event(anchor, 1, 1'b1);
+      add_event(anchor, 6, 1'b0);
+      round_observed.push_back(anchor);
+      fold_round(phase, $sformatf("phase %0d, two requests of one word", phase), 1'b1);
+
+      for (int k = 0; k < queue_depth - 1; k++) begin
+        sweep_round(phase, k, anchor, spare, fillers);
+      end
+      for (int turn = 0; turn < NEIGHBOUR_ROUNDS; turn++) begin
+        neighbour_round(phase, turn, probe);
+      end
+      check_phase_rows(phase);
+    end
+  endtask
+
   task automatic test_merge();
     int depth;
     longint dropped_total;
@@ -2878,6 +3317,8 @@ module bpu_tb;
       end
       merge_trials();
     end
+    queue_depth = depth;
+    fold_positions();
     $display("merge: %0d cycles", cycle - start_cycle);
   endtask
 
