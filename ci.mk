@@ -2,16 +2,21 @@
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-frozen-cases ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
+.PHONY: ci ci-frozen-cases ci-function-bpu_bank-merged ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
 
-ci: ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-frozen-cases check-bpu_bank scan-shift-bpu_bank ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
+ci: ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-function-bpu_bank-merged ci-bench-merged ci-frozen-cases check-bpu_bank scan-shift-bpu_bank ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
 	@echo "ci: every check passed"
 
 # Bench and mutants of each level, the partitions tested where they stand
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-function-$*
 
-# Bench on the merged revision's copy of the RTL, which signoff does not yet run
+# Bench, coverage and mutants of the merged bank, on the copy of the RTL that the merged bench made. It waits for that
+# bench, since a second copy made beside it would replace the files under its build.
+ci-function-bpu_bank-merged: ci-bench-merged
+	signoff run signoff/bpu_bank-merged.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/ci-function-bpu_bank-merged
+
+# Bench on the merged revision's copy of the RTL, after the model's worked sequences
 ci-bench-merged:
 	$(MAKE) --no-print-directory merged-bench
 
