@@ -195,3 +195,72 @@ A scratch testbench ran each mutated copy beside ``rtl/`` (the copy's modules re
      - 1,155,838 clock edges at the top, 1,032,510 cycles at ``u_index``
 
 The single branch-0 cycle under mutant 97 is the reset path of step 4. The control draw of the index unit stands at 15 of 20 against a bar of 14, so one more survivor in control logic would fail it.
+
+Merged bank survivors
+~~~~~~~~~~~~~~~~~~~~~
+
+The merged bank's first draw (``signoff run signoff/bpu_bank-merged.toml --only lock,design,bench,coverage,mutants -j 2``
+on ``a56e024``) caught 19 of 30 mutants and 19 of 20 in control logic, against bars of 85% and 70%. Bench and coverage
+passed. Eleven of the twelve survivors sat in the merge logic of the update queue and one in the saturation of a table
+half. The bench then gained two sets of cases, written from the merge rule of the specification (section Merged
+revision) and the saturation rule of the interface:
+
+- ``test=train`` now takes every slot of both halves of every table to +127 and to -128, two steps back, and onto the
+  limit again (four slot and half pairs before). It catches mutant 17, a saturation bit of slot 3 tied off.
+- ``test=merge`` gained a section that holds one half of every table with lookups of word 0, so that its queue
+  stays in place, and places events at every queue position from 0 to 18 queued entries: a pair that makes two new
+  entries from words one bit apart, a pair of which one branch folds and the other makes a new entry, a single fold,
+  a pair split across the halves, and a request against an entry of the other direction on its lane, which must not
+  fold. Fourteen further rounds place the one-bit neighbours of a word and of its complement at positions 0 to 13.
+  Lookups of one word in consecutive cycles then take its entries one at a time, and each row returned is compared
+  with a model of the fold rule in the bench. The section runs twice, so that it covers both halves of every table.
+  The first round of each pass decides from the rows whether the revision merges (two requests of one word on
+  different lanes written together in all sixteen tables) or not, and fails if the tables disagree. It catches
+  mutants 8, 12, 13, 20, 22, 26, 28 and 29.
+
+On the new bench the merged draw (same command, same mutants) caught 28 of 30 and 19 of 20, and the base bank's draw
+(``signoff run signoff/bpu_bank.toml --only lock,design,bench,coverage,mutants -j 2``) still caught 30 of 30 and 20
+of 20. ``test=merge`` grew from 3,914 to 9,254 cycles and ``test=train`` from 4,838 to 6,641. A fault that removed
+merging from every half at once would make the merged copy look like the base to this section. The weights would
+still be checked, but the grouping checks would pass.
+
+Three survivors remain, 7 and 25 of the whole draw and 94 of the control draw. Each only adds a load of a queue entry
+whose valid bit is 0 and stays 0, so none can change a port:
+
+#. An entry's valid bit and its word, lane and direction fields load together, on the entry's own gated clock, so a
+   later load that sets the valid bit also writes the fields.
+#. Every use of those fields is qualified by the entry's valid bit.
+#. The valid entries always form a prefix from entry 0. Mutant 7 (entry 6 shifts in with ``tail[6]`` tied to 1)
+   acts only when entries 5 and 6 are both empty, so the valid bit that it loads is that of entry 7, which is 0.
+   Mutant 25 (entry 4 shifts in whenever one request arrives) and mutant 94 (entry 3 holds its second request
+   whenever one arrives) act only when fewer than two requests arrive, so no second new entry is made and the valid
+   bit loaded is 0.
+
+A scratch testbench ran signoff's mutated netlist of the bank beside the bank RTL on the same random traffic, within
+the credit limit, for 1,000,053 cycles each, and compared every bank output in every cycle. The top sees a bank only
+at those ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - cycles in which the mutant changed a load
+     - bank output mismatches
+   * - no mutant
+     -
+     - 0
+   * - 7
+     - 70,148
+     - 0
+   * - 25
+     - 10,558
+     - 0
+   * - 94
+     - 17,888
+     - 0
+   * - 12, a fault that must show
+     - 2,911
+     - 5,261 (first in cycle 21,746: ``credit_return`` of table 1 half 0 is 1 for 2)
+   * - 8, a fault that must show
+     -
+     - 4,645
