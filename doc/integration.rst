@@ -113,9 +113,25 @@ has one line for each of its straps.
 Clock and reset
 ---------------
 
-``clk`` enters at the south-west corner and should come from the core's clock spine. The insertion delay from the
-``clk`` pin to any register or SRAM clock pin is at most 600 ps, and the skew across the whole hierarchy is at most
-100 ps, so that you can balance fetch's tree to the block. The routed figures are recorded with the top's clock tree run.
+``clk`` enters at the south-west corner and should come from the core's clock spine. The specification gives at most
+600 ps of insertion delay from the ``clk`` pin to any register or SRAM clock pin and at most 100 ps of skew across the
+whole hierarchy, so that you can balance fetch's tree to the block. Release run 1 measured, flat from the pin over the
+routed hierarchy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, earliest register to latest sink
+     - skew over the registers
+   * - SS
+     - 500.2 to 603.7 ps (3.7 ps over the limit, at an SRAM of ``u_bank3``)
+     - 95.7 ps
+   * - FF
+     - up to 385.4 ps
+     - 79.0 ps
+
+Balance fetch to the mean arrival of the block's port registers, which the port budgets below count from.
 
 ``hclk`` enters on the north edge beside the AHB-Lite pins. It is asynchronous to ``clk``, and no phase relation is
 needed.
@@ -256,6 +272,8 @@ Known limits
 
 - A core reset that the synchronizer holds for one cycle only can leave a table half with one credit more than its
   queue has entries (design review DR-26, open). Hold ``rst_n`` low for at least three ``clk`` cycles.
+- Clock insertion at SS reaches 603.7 ps at an SRAM of ``u_bank3``, 3.7 ps over the specification's 600 ps (Clock and
+  reset).
 - Timing arcs through the SRAMs rest on the kit's typical-only SRAM view, and the SRAM itself is the kit's
   ``fakeregfile_128x64``, a placeholder with no silicon behind it.
 - ``top.sdc`` takes the mean register clock arrival from a helper of the sign-off tool on this machine (Hand-off
