@@ -283,6 +283,39 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 35 (V7.AUX.1)
      - 125,209 die
      -
+   * - :doc:`release-1`
+     - ``4e412d1``
+     - ``bpu_index``, clean ``make signoff``
+     - sign-off, PASS
+     - +38.8
+     - 0
+     - +11.5 at FF
+     - 0
+     - 0
+     - 6,823 die, 14,215 cells
+     - 52.9% placed
+   * - :doc:`release-1`
+     - ``4e412d1``
+     - ``bpu_bank``, clean ``make signoff``
+     - sign-off, goals open (die area)
+     - +145.7
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 13,605 die, 23,278 cells
+     - 38.9% placed
+   * - :doc:`release-1`
+     - ``4e412d1``
+     - ``bpu_top``, clean ``make signoff``
+     - sign-off, FAIL on levels (see record), goals open (die area)
+     - +132.6
+     - 0
+     - +20.5 at FF
+     - 0
+     - 0
+     - 125,209 die
+     -
 
 .. toctree::
    :hidden:
@@ -298,3 +331,4 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    route-2
    eco-1
    closure-1
+   release-1

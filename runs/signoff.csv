@@ -38,16 +38,16 @@ bpu_top,bench_trained_per_kcycle_busy,886.4
 bpu_top,bench_trained_per_kcycle_idle,1856.5
 bpu_top,bench_trained_per_kcycle_loop,1000.4
 bpu_top,bench_trained_per_kcycle_loop_entry,998.7
-bpu_top,cell_area_um2,1689.25
+bpu_top,cell_area_um2,1724.67
 bpu_top,core_area_um2,123593
 bpu_top,die_area_um2,125209
 bpu_top,excepted_endpoints,324
 bpu_top,exceptions,17
-bpu_top,hold_slack_ns,-0.004513
+bpu_top,hold_slack_ns,0.020523
 bpu_top,max_delays_ns,1.25
 bpu_top,period_ns,1.25
-bpu_top,power_mw,275.957
-bpu_top,setup_slack_ns,0.12987
+bpu_top,power_mw,275.992
+bpu_top,setup_slack_ns,0.132597
 bpu_top,synth_cells,5197
 bpu_top,timed_endpoints,15462
-bpu_top,wire_length_um,278252
+bpu_top,wire_length_um,278511

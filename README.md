@@ -4,33 +4,37 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Every level is built by `make` from the frozen RTL of `701bb6d` to GDS. In the closing runs of runs/closure-1 (flows of `67534fb` for the index unit to `7e1606f` for the top, sign-off limits as locked after the first full pass):
+The design is not signed off. Release run 1 (runs/release-1) built every level of the base revision with `make signoff` from a clean checkout of `4e412d1` and an empty `build/`, from the frozen RTL of `701bb6d` to GDS:
 
-- `bpu_index` passes every sign-off check in its new 53% outline (`SIGNOFF PASS`, 28 checks).
-- `bpu_bank` passes 27 checks, and `goals` is open on the die area alone. The full update-merging rule of the final RTL drop adds about 15,400 placed cells to a bank, seven times the estimate, and placed at 69.5% in the outline frozen at RTL freeze. Both revisions therefore share a 116.64 um square bank, in which the merged bank places at 55.0% and the base at 38.9%, and the top grows to 500.26 x 250.29 um. The locked outline goals of the bank and the top, and the base's utilization window, no longer state the outline, and stand in `signoff/pending`.
-- The clock tree across the hierarchy misses its limits at SS (624.4 ps of insertion and 113.3 ps of skew, against 600 and 100 ps) on the top that grew with the bank row, and the cause has not been analysed yet. Flat timing passes in both modes.
-- `bpu_top` fails two checks. `drc` finds 35 markers of one via rule (V7.AUX.1) beside `u_bank1`, not yet analysed. Hold at FF misses by 4.5 ps on one scan input (`scan_in[21]` to `u_bank3`), a short path that the new north-edge scan ports made. Its drop passes at 1.48% against 2.2%, and the setup and slew misses of route-2 are gone. The ECO stage now repairs hold under a 10 ps floor at the top. In a trial on a copy of the routed top it added 16 buffers and routed clean, with hold at +18.1 ps at FF on the flow's extraction, but the top has not been rebuilt and signed off with it.
+- `bpu_index` is signed off (`SIGNOFF PASS`, 27 checks, and 28 in its `--release` run).
+- `bpu_bank` passes 26 checks and is `SIGNOFF OPEN` on one: `goals`, for the die area. The full update-merging rule adds about 15,400 placed cells to a bank, seven times the estimate, and placed at 69.5% in the outline frozen at RTL freeze. Both revisions therefore share a 116.64 um square bank, in which the merged bank places at 55.0% and the base at 38.9%.
+- `bpu_top` passes 26 sign-off checks, its `drc` now clean (V7.AUX.1 markers gone) and its hold at FF at +20.5 ps (-4.5 ps before). It is open on `goals`, for the die area, and on `levels`, since the bank is open. The recorded run says `SIGNOFF FAIL` on `levels` alone, because it read the bank's `--release` report, which had been written under `build/signoff/`. With that report moved, `levels` reads OPEN (runs/release-1).
+- The own checks pass but for two: the base bank's utilization (38.9% against 49 to 51%, for the shared outline) and the clock tree's insertion at SS, 603.7 ps against 600 ps. Skew across the hierarchy now passes at 95.7 ps (113.3 ps before), flat timing passes in both modes at both corners, and scan shift and the four-state check pass.
 
-Each miss stands in `signoff/pending`, and each figure below names the run record in [runs/](runs/index.rst) that gave it. The merged revision has its RTL (`eco/merge.patch`), bench and model, and a placed and globally routed trial, but no sign-off configuration yet.
+Each miss stands in `signoff/pending` with its figure and cause. The merged revision has its RTL (`eco/merge.patch`), bench, model, sign-off configurations, build targets and frozen-layout comparison, and its bank's bench catches 28 of 30 mutants, but it has not been routed or signed off yet.
 
 ## Targets
 
-| target | specification | measured | where |
+Figures name the run that gave them. Release run 1 is `make signoff` at `4e412d1` (runs/release-1); the merged revision's bench figures come from `signoff run signoff/bpu_bank-merged.toml --only lock,design,bench,coverage,mutants` at `57cefc9`.
+
+| target | specification | base | merged |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +145.7 ps, index +38.8 ps, top +129.9 ps in sign-off; flat +40.9 ps | runs/closure-1 |
-| hold at SS and FF, 10 ps uncertainty | met | bank +5.2 ps, index +11.5 ps; top -4.5 ps at FF on `scan_in[21]`; flat +5.2 ps at FF | runs/closure-1 |
-| lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | `make ci` |
-| trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 base, 1,996.0 merged | bench `test=workload`, runs/closure-1 |
-| trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 base, 1,132.7 merged | bench `test=workload` |
-| trained per 1,000 cycles, one-block loop | at least 900 | 1,000.4 base, 1,937.8 merged | bench `test=workload`, `test=loops` |
-| cells as placed | about 108,000 | 102,170 base: bank 20,476 each, index 11,896, top 8,370 (window 97,200 to 118,800) | `make targets`, runs/closure-1 |
-| SLVT share | at most 28% | 14.9% over the hierarchy as placed | `make targets` |
-| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 624.4 ps and 113.3 ps at SS, missed (397.4 ps and 78.2 ps at FF), flat from the `clk` port to every register and SRAM | `make clock-skew`, runs/closure-1 |
-| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.75%, index 0.67%, top 1.48% | runs/closure-1 |
-| top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (goal at most 100,830 um2 missed), channels 10.37 to 11.07 um | `make targets`, runs/closure-1 |
-| bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 55.0% merged, 38.9% base as placed | `make targets`, runs/closure-1 |
-| index outline | 3:2 at 53% | 101.09 x 67.50 um, 52.9% as placed | `make targets`, runs/closure-1 |
-| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions pass `drc`; top 35 markers of V7.AUX.1 | runs/closure-1 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +145.7 ps, index +38.8 ps, top +132.6 ps in sign-off; flat +40.9 ps | not routed; +17.7 ps at global route in the 55% trial (runs/closure-1) |
+| hold at SS and FF, 10 ps uncertainty | met | bank +5.2 ps, index +11.5 ps, top +20.5 ps at FF in sign-off; flat +5.2 ps at FF | not routed |
+| lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | 5 (same bench on the merged copy) |
+| trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | 1,996.0 |
+| trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 | 1,132.7 |
+| trained per 1,000 cycles, one-block loop | at least 900 | 1,000.4 | 1,937.8 (own goal at least 1,800) |
+| cells as placed | about 108,000 | 102,170: bank 20,476 each, index 11,896, top 8,370 (window 97,200 to 118,800) | bank 35,867 in the 55% trial |
+| SLVT share | at most 28% | 14.9% over the hierarchy as placed | not built |
+| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 603.7 ps (missed) and 95.7 ps at SS, 385.4 and 79.0 ps at FF, flat from the `clk` port to every register and SRAM | not built |
+| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.75%, index 0.67%, top 1.48% | not built |
+| power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions | not built |
+| top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (goal at most 100,830 um2 missed), channels 10.37 to 11.07 um | the base's |
+| bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 38.9% as placed | the base's, 55.0% as placed in the trial |
+| index outline | 3:2 at 53% | 101.09 x 67.50 um, 52.9% as placed | the base's index unit |
+| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions and top pass `drc` (266 of 1,326 top windows drawn) | not routed |
+| mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 | bank 28/30 and 19/20 |
 
 ## Outlines
 
@@ -55,6 +59,9 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make check` | floorplan and scan chain check of every placed level |
 | `make targets` | cells, SLVT share, utilization, outlines and channels of every level, counted on the placed databases (`TARGETS_STAGE=final` reads the routed ones) |
 | `make flat-timing`, `make clock-skew` | setup and hold of the whole hierarchy from every level's final netlist and SPEF, and clock insertion and skew from the `clk` port to every register |
+| `make handoff` | the hand-off views of the base in `build/handoff`: the top's GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF at SS and FF and SDC by mode, and each partition's abstract, Liberty and port budgets, after the sign-off runs (doc/integration.rst) |
+| `make merged-final-bpu_bank`, `make merged-final-bpu_top` | the merged revision (the RTL with `eco/merge.patch`) through the same flow in `build/merged`, with the base's index unit reused |
+| `make merged-signoff` | the merged revision's sign-off runs (`signoff/bpu_bank-merged.toml`, `signoff/bpu_top-merged.toml`), the comparison of its macro placement and power grid with the base (`make merged-frozen`), and its targets, flat timing and clock tree |
 | `scripts/check_xprop.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
 | `make -j3 signoff` | every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks; it takes about four hours and fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
@@ -80,9 +87,9 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-- Top hold at FF, -4.5 ps on `scan_in[21]` to `u_bank3/scan_in[0]`. The ECO stage's hold floor of 10 ps at the top repaired it to +18.1 ps on the flow's extraction in a trial on a copy of the routed database, routed clean (runs/closure-1). The next top build will carry it.
-- Top `drc`: 35 markers of V7.AUX.1 beside `u_bank1`, found with the new grid and not yet analysed.
 - The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`.
-- The merged revision has no sign-off configuration, build folder or routed database yet, and its `signoff` runs and hand-off views are still to come.
-- A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). The fix changes the frozen RTL and is not made.
-- The top's flat timing and clock skew (`make flat-timing`, `make clock-skew`) and the index unit's mutant survivors are in runs/closure-1 and runs/own-checks. The bank's and the top's draws pass their bars, and the index unit's six survivors change no top port.
+- Clock insertion at SS is 603.7 ps against 600 ps. The top's balancing now matches each partition by its latest sink, which brought skew within its limit, but `u_bank3` at the east end of the trunk keeps the latest SRAM clock and has no delay buffer left to remove.
+- The merged revision is not routed or signed off. Its targets (`make merged-signoff`) and configurations are in place, its bank's bench catches 28 of 30 mutants and 19 of 20 in control logic (three survivors shown to change no port in runs/own-checks), and a detailed route of the merged bank on three threads beside the release run was stopped after its first pass. The hand-off views of either revision have not been collected by `make handoff` yet.
+- `signoff run --release`: `bpu_index` passes; `bpu_bank` fails on its open die-area goal; `bpu_top` was not run (runs/release-1). Release 1.0 is not marked.
+- A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). The fix changes the frozen RTL and is not made. The integration notes ask for `rst_n` low for at least three cycles.
+- The repair rounds at the end of `flow/scripts/detail_route.tcl` have still not run on a real database: every level routed to 0 violations before them. The ECO stage's own rounds did run (runs/eco-1).
