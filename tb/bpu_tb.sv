@@ -3097,43 +3097,38 @@ module bpu_tb;
 
   // Draw a phase's words: a probe word, its complement and their fourteen one-bit neighbours; a word and its seven
   // one-bit neighbours; one more word; and the fillers
-  task automatic draw_phase_words(output int probe, output int anchor, output int spare, output int fillers [$]);
+  // Draw a word whose one-bit neighbours, and with complement its complement's too, are all free, and claim them
+  task automatic claim_word_group(output int word, input bit complement);
     int group [$];
     bit usable;
+    do begin
+      word = int'($urandom_range(126, 1));
+      group.delete();
+      group.push_back(word);
+      if (complement) begin
+        group.push_back(word ^ 127);
+      end
+      for (int j = 0; j < 7; j++) begin
+        group.push_back(word ^ (1 << j));
+        if (complement) begin
+          group.push_back(word ^ 127 ^ (1 << j));
+        end
+      end
+      usable = 1'b1;
+      foreach (group[i]) begin
+        usable &= word_free(group[i]);
+      end
+    end while (!usable);
+    foreach (group[i]) begin
+      phase_words.push_back(group[i]);
+    end
+  endtask
+
+  task automatic draw_phase_words(output int probe, output int anchor, output int spare, output int fillers [$]);
     phase_words.delete();
     fillers.delete();
-    do begin
-      probe = int'($urandom_range(126, 1));
-      group.delete();
-      group.push_back(probe);
-      group.push_back(probe ^ 127);
-      for (int j = 0; j < 7; j++) begin
-        group.push_back(probe ^ (1 << j));
-        group.push_back(probe ^ 127 ^ (1 << j));
-      end
-      usable = 1'b1;
-      foreach (group[i]) begin
-        usable &= word_free(group[i]);
-      end
-    end while (!usable);
-    foreach (group[i]) begin
-      phase_words.push_back(group[i]);
-    end
-    do begin
-      anchor = int'($urandom_range(126, 1));
-      group.delete();
-      group.push_back(anchor);
-      for (int j = 0; j < 7; j++) begin
-        group.push_back(anchor ^ (1 << j));
-      end
-      usable = 1'b1;
-      foreach (group[i]) begin
-        usable &= word_free(group[i]);
-      end
-    end while (!usable);
-    foreach (group[i]) begin
-      phase_words.push_back(group[i]);
-    end
+    claim_word_group(probe, 1'b1);
+    claim_word_group(anchor, 1'b0);
     do begin
       spare = int'($urandom_range(126, 1));
     end while (!word_free(spare));
