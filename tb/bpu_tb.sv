@@ -2399,8 +2399,10 @@ module bpu_tb;
     push_record(tag, rows);
     wait_queues();
 
+    // Two steps a record in each direction, and 128 records, since the random training before leaves each weight
+    // anywhere from -128 to +127 and the far limit is 255 steps away
     $display("train: saturate slot 2 at +127 and slot 5 at -128 in half 0 of every table");
-    for (int i = 0; i < 66; i++) begin
+    for (int i = 0; i < 128; i++) begin
       item = empty_retire();
       push_retire_lane(item, 0, tag, 3'd2, 1'b1, 12'hFFF);
       push_retire_lane(item, 1, tag, 3'd2, 1'b1, 12'hFFF);
