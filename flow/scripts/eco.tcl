@@ -148,13 +148,33 @@ proc electrical_misses {} {
   return [lsort -unique [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+\S+ \(VIOLATED\))} $report]]
 }
 
-# Extract the routed database and look for misses
+# Extract the routed database
 extract_routes 5_2_detail_route.odb
 set before [eco_figures]
 set after $before
-set misses [expr {[dict get $before "setup slow"] < 0 || [dict get $before "setup fast"] < 0 ||
-  [dict get $before "hold slow"] < $hold_floor || [dict get $before "hold fast"] < $hold_floor ||
-  [dict get $before "slew misses"] > 0 || [dict get $before "capacitance misses"] > 0}]
+set old_pins [net_pins 1]
+set extracted_pins [net_pins 0]
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Edits that a level makes on the extracted wires ahead of repair, such as the top's clock balance: its eco.tcl may
+# define eco_edits, which returns the number of cells that it took out or put in. Their nets are routed again below.
+set edits 0
+if {[llength [info procs eco_edits]] > 0} {
+  set edits [eco_edits]
+  puts "Level edits changed $edits cells"
+  if {$edits > 0} {
+    refresh_parasitics $extracted_pins
+  }
+}
+
+# Look for misses
+set current [eco_figures]
+set misses [expr {$edits > 0 || [dict get $current "setup slow"] < 0 || [dict get $current "setup fast"] < 0 ||
+  [dict get $current "hold slow"] < $hold_floor || [dict get $current "hold fast"] < $hold_floor ||
+  [dict get $current "slew misses"] > 0 || [dict get $current "capacitance misses"] > 0}]
 electrical_misses
 set inserted 0
 set resized 0
@@ -163,13 +183,6 @@ set rerouted 0
 set violations 0
 
 if {$misses} {
-  set old_pins [net_pins 1]
-  set extracted_pins [net_pins 0]
-  set old_cells {}
-  foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [[$inst getMaster] getName]
-  }
-
   # Repair on the extracted wires. Nets that repair changes are estimated from their placement, since without a
   # source the resizer falls back to wire load models (EST-0027).
   est::set_parasitics_src placement
@@ -334,7 +347,7 @@ if {$misses} {
     error "$level has $violations routing violations after the ECO, listed in $report"
   }
 } else {
-  puts "No setup, hold, slew or capacitance miss: the database is written unchanged"
+  puts "No edit and no setup, hold, slew or capacitance miss: the database is written unchanged"
 }
 close_stage 5_3_eco.odb
 
