@@ -316,6 +316,39 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 0
      - 125,209 die
      -
+   * - :doc:`top-clock-1`
+     - ``e3d89e8``
+     - ``bpu_top``, rebuilt with the clock balanced in the ECO stage
+     - sign-off OPEN (goals, levels)
+     - +141.3
+     - 0
+     - +19.8 at FF
+     - 0
+     - 0
+     - 125,209 die
+     -
+   * - :doc:`merged-1`
+     - ``e3d89e8``
+     - ``bpu_bank-merged``
+     - sign-off, FAIL on goals alone (die area, listed)
+     - +26.4
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0
+     - 13,605 die, 35,867 cells
+     - 55.0% placed
+   * - :doc:`merged-1`
+     - ``e3d89e8``
+     - ``bpu_top-merged``
+     - sign-off stopped before drc; clocks and gatesim fail
+     - +77.1 (flow)
+     - 0
+     - +1.8 at FF (flow)
+     - 0
+     - 0
+     - 125,209 die
+     -
 
 .. toctree::
    :hidden:
@@ -332,3 +365,5 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    eco-1
    closure-1
    release-1
+   top-clock-1
+   merged-1

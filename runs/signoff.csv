@@ -16,6 +16,23 @@ bpu_bank,setup_slack_ns,0.145654
 bpu_bank,synth_cells,21089
 bpu_bank,timed_endpoints,16498
 bpu_bank,wire_length_um,144306
+bpu_bank-merged,bench_cycles,9049
+bpu_bank-merged,bench_trained_per_kcycle_busy,1132.7
+bpu_bank-merged,bench_trained_per_kcycle_idle,1996
+bpu_bank-merged,bench_trained_per_kcycle_loop,1937.8
+bpu_bank-merged,bench_trained_per_kcycle_loop_entry,1932.5
+bpu_bank-merged,cell_area_um2,5434.01
+bpu_bank-merged,core_area_um2,13105.7
+bpu_bank-merged,die_area_um2,13604.9
+bpu_bank-merged,excepted_endpoints,0
+bpu_bank-merged,exceptions,1
+bpu_bank-merged,hold_slack_ns,0.010435
+bpu_bank-merged,period_ns,1.25
+bpu_bank-merged,power_mw,61.094
+bpu_bank-merged,setup_slack_ns,0.026445
+bpu_bank-merged,synth_cells,37148
+bpu_bank-merged,timed_endpoints,22265
+bpu_bank-merged,wire_length_um,245445
 bpu_index,bench_cycles,9049
 bpu_index,bench_trained_per_kcycle_busy,886.4
 bpu_index,bench_trained_per_kcycle_idle,1856.5
@@ -38,16 +55,16 @@ bpu_top,bench_trained_per_kcycle_busy,886.4
 bpu_top,bench_trained_per_kcycle_idle,1856.5
 bpu_top,bench_trained_per_kcycle_loop,1000.4
 bpu_top,bench_trained_per_kcycle_loop_entry,998.7
-bpu_top,cell_area_um2,1724.67
+bpu_top,cell_area_um2,1724.62
 bpu_top,core_area_um2,123593
 bpu_top,die_area_um2,125209
 bpu_top,excepted_endpoints,324
 bpu_top,exceptions,17
-bpu_top,hold_slack_ns,0.020523
+bpu_top,hold_slack_ns,0.019808
 bpu_top,max_delays_ns,1.25
 bpu_top,period_ns,1.25
-bpu_top,power_mw,275.992
-bpu_top,setup_slack_ns,0.132597
+bpu_top,power_mw,275.984
+bpu_top,setup_slack_ns,0.141328
 bpu_top,synth_cells,5197
 bpu_top,timed_endpoints,15462
-bpu_top,wire_length_um,278511
+bpu_top,wire_length_um,278537

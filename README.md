@@ -4,36 +4,37 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Release run 1 (runs/release-1) built every level of the base revision with `make signoff` from a clean checkout of `4e412d1` and an empty `build/`, from the frozen RTL of `701bb6d` to GDS:
+The design is not signed off. Release run 1 (runs/release-1) built every level of the base revision with `make signoff` from a clean checkout of `4e412d1` and an empty `build/`, from the frozen RTL of `701bb6d` to GDS. The base top was then rebuilt at `c9d35c3` with its clock balanced on extracted wires, and signed off at `e3d89e8` (runs/top-clock-1). The merged revision was routed at every level for the first time (runs/merged-1).
 
-- `bpu_index` is signed off (`SIGNOFF PASS`, 27 checks, and 28 in its `--release` run).
-- `bpu_bank` passes 26 checks and is `SIGNOFF OPEN` on one: `goals`, for the die area. The full update-merging rule adds about 15,400 placed cells to a bank, seven times the estimate, and placed at 69.5% in the outline frozen at RTL freeze. Both revisions therefore share a 116.64 um square bank, in which the merged bank places at 55.0% and the base at 38.9%.
-- `bpu_top` passes 26 sign-off checks, its `drc` now clean (V7.AUX.1 markers gone) and its hold at FF at +20.5 ps (-4.5 ps before). It is open on `goals`, for the die area, and on `levels`, since the bank is open. The recorded run says `SIGNOFF FAIL` on `levels` alone, because it read the bank's `--release` report, which had been written under `build/signoff/`. With that report moved, `levels` reads OPEN (runs/release-1).
-- The own checks pass but for two: the base bank's utilization (38.9% against 49 to 51%, for the shared outline) and the clock tree's insertion at SS, 603.7 ps against 600 ps. Skew across the hierarchy now passes at 95.7 ps (113.3 ps before), flat timing passes in both modes at both corners, and scan shift and the four-state check pass.
+- `bpu_index` is signed off (`SIGNOFF PASS`, 27 checks, and 28 in its `--release` run; release run 1).
+- `bpu_bank` passes 26 checks and is `SIGNOFF OPEN` on one: `goals`, for the die area (release run 1). The full update-merging rule needs a 116.64 um square bank, in which the merged bank places at 55.0% and the base at 38.9%.
+- `bpu_top` is `SIGNOFF OPEN`: 27 checks pass, and `goals` (die area) and `levels` (the bank is open) are open (runs/top-clock-1). Clock insertion across the hierarchy is now 566.7 ps at SS (603.7 before) with 72.6 ps of skew, and flat timing passes in both modes at both corners.
+- Merged revision: `bpu_bank-merged` passes 28 checks and is open on the die-area goal only; its loop training rate is 1,937.8 per 1,000 cycles. `bpu_top-merged` fails `clocks` (16 clock pins at 82.4 ps against 60 ps at TT) and `gatesim` (an assertion of the merged queue RTL fires before the first reset), and flat hold at FF misses by 3.7 ps. Its macro placement and power grid equal the base's (`make merged-frozen`).
+- Own checks of the base pass but for the base bank's utilization (38.9% against 49 to 51%, for the shared outline). The merged hierarchy places 163,746 cells against about 108,000.
 
-Each miss stands in `signoff/pending` with its figure and cause. The merged revision has its RTL (`eco/merge.patch`), bench, model, sign-off configurations, build targets and frozen-layout comparison, and its bank's bench catches 28 of 30 mutants, but it has not been routed or signed off yet.
+Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not marked: no single `make signoff` run has yet built and signed off both revisions.
 
 ## Targets
 
-Figures name the run that gave them. Release run 1 is `make signoff` at `4e412d1` (runs/release-1); the merged revision's bench figures come from `signoff run signoff/bpu_bank-merged.toml --only lock,design,bench,coverage,mutants` at `57cefc9`.
+Figures name the run that gave them: release run 1 is `make signoff` at `4e412d1` (runs/release-1); top-clock-1 is the base top rebuilt at `c9d35c3` and signed off at `e3d89e8`; merged-1 is the merged revision built at `c9d35c3` and signed off at `e3d89e8`.
 
 | target | specification | base | merged |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +145.7 ps, index +38.8 ps, top +132.6 ps in sign-off; flat +40.9 ps | not routed; +17.7 ps at global route in the 55% trial (runs/closure-1) |
-| hold at SS and FF, 10 ps uncertainty | met | bank +5.2 ps, index +11.5 ps, top +20.5 ps at FF in sign-off; flat +5.2 ps at FF | not routed |
+| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +145.7 ps, index +38.8 ps (release-1), top +141.3 ps (top-clock-1) in sign-off; flat +40.9 ps | bank +26.4 ps (a port budget into the merge logic), forwarding loop +213.1 ps, fold +350.7 ps from registers; top +77.1 ps on the flow's extraction (merged-1) |
+| hold at SS and FF, 10 ps uncertainty | met | bank +5.2 ps, index +11.5 ps (release-1), top +19.8 ps at FF (top-clock-1) in sign-off; flat +5.2 ps at FF | bank +10.4 ps at FF in sign-off; top passes `slack` in sign-off, flat -3.7 ps at FF through `u_index` (missed, merged-1) |
 | lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | 5 (same bench on the merged copy) |
 | trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | 1,996.0 |
 | trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 | 1,132.7 |
 | trained per 1,000 cycles, one-block loop | at least 900 | 1,000.4 | 1,937.8 (own goal at least 1,800) |
-| cells as placed | about 108,000 | 102,170: bank 20,476 each, index 11,896, top 8,370 (window 97,200 to 118,800) | bank 35,867 in the 55% trial |
-| SLVT share | at most 28% | 14.9% over the hierarchy as placed | not built |
-| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 603.7 ps (missed) and 95.7 ps at SS, 385.4 and 79.0 ps at FF, flat from the `clk` port to every register and SRAM | not built |
-| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.75%, index 0.67%, top 1.48% | not built |
-| power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions | not built |
+| cells as placed | about 108,000 | 102,170: bank 20,476 each, index 11,896, top 8,370 (window 97,200 to 118,800) | 163,746 (missed): bank 35,867 each, top 8,382 (merged-1) |
+| SLVT share | at most 28% | 14.9% over the hierarchy as placed | 12.8% (merged-1) |
+| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 566.7 ps and 72.6 ps at SS, 364.4 and 58.0 ps at FF, flat from the `clk` port to every register and SRAM (top-clock-1) | not measured; sign-off `clocks` fails on clock slew at TT (merged-1) |
+| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.75%, index 0.67%, top 1.48% | bank 0.72%; top passes `ir` (merged-1) |
+| power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions | bank 61.1 mW (merged-1) |
 | top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (goal at most 100,830 um2 missed), channels 10.37 to 11.07 um | the base's |
-| bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 38.9% as placed | the base's, 55.0% as placed in the trial |
+| bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 38.9% as placed | the base's, 55.0% as placed (merged-1) |
 | index outline | 3:2 at 53% | 101.09 x 67.50 um, 52.9% as placed | the base's index unit |
-| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions and top pass `drc` (266 of 1,326 top windows drawn) | not routed |
+| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions and top pass `drc` | bank and top 0 router violations; bank passes `drc` (merged-1) |
 | mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 | bank 28/30 and 19/20 |
 
 ## Outlines
@@ -42,7 +43,7 @@ The RTL is frozen at commit `701bb6d`. The outlines were fixed at that point fro
 
 | level | die (um) | core (um) | placed base | placed merged |
 |---|---|---|---|---|
-| `bpu_top` | 500.256 x 250.290 (2:1) | 498.096 x 248.130 | channels 10.37 to 11.07 um | not built |
+| `bpu_top` | 500.256 x 250.290 (2:1) | 498.096 x 248.130 | channels 10.37 to 11.07 um | the base's |
 | `bpu_bank` | 116.640 x 116.640 | 114.480 x 114.480 | 38.9% | 55.0% |
 | `bpu_index` | 101.088 x 67.500 (3:2) | 98.928 x 65.340 | 52.9% | unchanged |
 
@@ -64,7 +65,7 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make merged-signoff` | the merged revision's sign-off runs (`signoff/bpu_bank-merged.toml`, `signoff/bpu_top-merged.toml`), the comparison of its macro placement and power grid with the base (`make merged-frozen`), and its targets, flat timing and clock tree |
 | `scripts/check_xprop.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
-| `make -j3 signoff` | every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks; it takes about four hours and fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
+| `make -j3 signoff` | every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks; both revisions take about six to seven hours on this machine (release run 1, base only, took about four), and it fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
 
 Results go to `build/`, which is not committed.
 
@@ -87,9 +88,10 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-- The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`.
-- Clock insertion at SS is 603.7 ps against 600 ps. The top's balancing now matches each partition by its latest sink, which brought skew within its limit, but `u_bank3` at the east end of the trunk keeps the latest SRAM clock and has no delay buffer left to remove.
-- The merged revision is not routed or signed off. Its targets (`make merged-signoff`) and configurations are in place, its bank's bench catches 28 of 30 mutants and 19 of 20 in control logic (three survivors shown to change no port in runs/own-checks), and a detailed route of the merged bank on three threads beside the release run was stopped after its first pass. The hand-off views of either revision have not been collected by `make handoff` yet.
-- `signoff run --release`: `bpu_index` passes; `bpu_bank` fails on its open die-area goal; `bpu_top` was not run (runs/release-1). Release 1.0 is not marked.
+- The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`, with rows for the merged configurations too.
+- Merged top: the clock slew miss at TT needs the tree builder to keep `core_reset_n` on a nearby leaf (or a clock slew repair after the tree); the assertion that `eco/merge.patch` adds needs a guard that waits for a reset, which changes the merged bank's synthesis and so rebuilds the merged revision; the ECO stage reads an edited clock net on an estimate, which left one hold path through `u_index` at +1.8 ps as extracted and -3.7 ps flat. Then `make merged-signoff` and the merged clock tree check run again (runs/merged-1).
+- The merged hierarchy places 163,746 cells against about 108,000: the full merge rule costs about 12,600 cells a bank.
+- `signoff run --release`: `bpu_index` passes; `bpu_bank` fails on its open die-area goal; the tops were not run. Release 1.0 is not marked, and no `make signoff` run has built both revisions in one go.
 - A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). The fix changes the frozen RTL and is not made. The integration notes ask for `rst_n` low for at least three cycles.
-- The repair rounds at the end of `flow/scripts/detail_route.tcl` have still not run on a real database: every level routed to 0 violations before them. The ECO stage's own rounds did run (runs/eco-1).
+- The repair rounds at the end of `flow/scripts/detail_route.tcl` have still not run on a real database: every level routed to 0 violations before them. The ECO stage's own rounds did run (runs/eco-1, runs/top-clock-1).
+- Partition detailed routing is slow (the bank 7,109 s at seven threads, the merged bank 6,148 s at ten); the cause is not analysed.
