@@ -49,7 +49,7 @@ diff -ruN a/rtl/bpu_bank.sv b/rtl/bpu_bank.sv
 diff -ruN a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
 --- a/rtl/bpu_table_half.sv
 +++ b/rtl/bpu_table_half.sv
-@@ -15,43 +15,75 @@
+@@ -15,43 +15,86 @@
    input  logic [5:0]  push_lane,
    input  logic [1:0]  push_taken,
    output logic [63:0] read_data,
@@ -128,12 +128,23 @@ diff -ruN a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
 +    assign leave_double[s] = first_here & second_here;
 +  end
 +
++`ifndef SYNTHESIS
++  // Checks start after the first reset: in a gate-level run of the hierarchy, rst_n comes from the top's reset
++  // synchronizer and can read 1 before any reset has cleared the queue
++  logic reset_seen = 1'b0;
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
 +  // Check that two requests on one lane of an operation have one direction
 +  always @(posedge clk) begin
-+    if (rst_n && leave_valid && leave_second_valid && leave_second_lane == leave_first_lane) begin
++    if (reset_seen && rst_n && leave_valid && leave_second_valid && leave_second_lane == leave_first_lane) begin
 +      assert (leave_second_taken == leave_first_taken);
 +    end
 +  end
++`endif
 +
    // Read-modify-write register
    logic       rmw_valid;
@@ -146,7 +157,7 @@ diff -ruN a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
    logic       forward_select;
    logic       rmw_clock;
  
-@@ -73,22 +105,32 @@
+@@ -73,22 +116,32 @@
    // Decide forwarding a cycle early, against the update now being written
    always_ff @(posedge rmw_clock) begin
      rmw_word       <= leave_word;
@@ -186,7 +197,7 @@ diff -ruN a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
  
    // Take the row just written when the SRAM still returns the old one
    logic [63:0] forward_row;
-@@ -96,28 +138,27 @@
+@@ -96,28 +149,27 @@
  
    assign source_row = forward_select ? forward_row : read_data;
  
@@ -226,7 +237,7 @@ diff -ruN a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
    end
  
    // Keep the written row for the next update
-@@ -134,7 +175,8 @@
+@@ -134,7 +186,8 @@
      forward_row <= written_row;
    end
  
@@ -236,7 +247,7 @@ diff -ruN a/rtl/bpu_table_half.sv b/rtl/bpu_table_half.sv
    logic        write_enable;
    logic [6:0]  write_address;
    logic [63:0] write_mask;
-@@ -143,7 +185,7 @@
+@@ -143,7 +196,7 @@
    assign write_address = sweep_active ? sweep_word : rmw_word;
  
    for (genvar s = 0; s < 8; s++) begin : g_mask
@@ -548,7 +559,7 @@ diff -ruN a/rtl/bpu_update_queue.sv b/rtl/bpu_update_queue.sv
  
      bpu_clock_gate u_entry_gate (
        .clk       (clk),
-@@ -189,8 +324,36 @@
+@@ -189,8 +324,47 @@
        entry_q <= next_entry;
      end
  
@@ -559,6 +570,16 @@ diff -ruN a/rtl/bpu_update_queue.sv b/rtl/bpu_update_queue.sv
      assign entry_valid[i] = valid_q;
      assign entry[i]       = entry_q;
 +    assign merge[i]       = merge_q;
++  end
++
++`ifndef SYNTHESIS
++  // Checks start after the first reset: in a gate-level run of the hierarchy, rst_n comes from the top's reset
++  // synchronizer and can read 1 before any reset has cleared the queue
++  logic reset_seen = 1'b0;
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      reset_seen <= 1'b1;
++    end
 +  end
 +
 +  // Check that exactly one entry of each queued word is marked last, and that no lane of an entry holds both
@@ -573,7 +594,7 @@ diff -ruN a/rtl/bpu_update_queue.sv b/rtl/bpu_update_queue.sv
 +  endfunction
 +
 +  always @(posedge clk) begin
-+    if (rst_n) begin
++    if (reset_seen && rst_n) begin
 +      for (int i = 0; i < DEPTH; i++) begin
 +        if (entry_valid[i]) begin
 +          assert (last_count(entry[i].word) == 1);
@@ -583,5 +604,6 @@ diff -ruN a/rtl/bpu_update_queue.sv b/rtl/bpu_update_queue.sv
 +      end
 +    end
    end
++`endif
  
  endmodule
