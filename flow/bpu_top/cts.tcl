@@ -28,7 +28,10 @@ proc centre {insts} {
 }
 
 # Give every load of a clock net a group with a root buffer on the nearest tap: a partition's clock pin, a clock gate,
-# or the ungated registers nearest one tap within one band of 40 um from south to north. A partition's root stands at
+# or the ungated registers nearest one tap within one square of 40 um. A group of fewer registers than the tree
+# builder's cluster size hangs on its root buffer alone, so its spread sets the slew at its farthest register: in the
+# merged top of runs/merged-1, a band of 40 um from south to north alone put core_reset_n 70 um east of the root buffer
+# of 15 registers at x = 280 to 305 um, and its clock slew read 82.4 ps at TT against 60 ps. A partition's root stands at
 # its pin, a gate's beside it and a band's at the centre of its registers. With branches, the top's own groups hang on
 # a branch buffer beside their tap, so that they share the delay that matches them to the partitions and its derate.
 proc make_clock_groups {clock net taps branches} {
@@ -46,7 +49,7 @@ proc make_clock_groups {clock net taps branches} {
     } else {
       lassign [pin_location $iterm] x y
       set nearest [lindex [lsort -real -index 0 [lmap tap $taps {list [expr {abs([lindex $tap 0] - $x)}] $tap}]] 0 1 0]
-      dict lappend bands [format "%s_registers_%.0f_%d" $clock $nearest [expr {int($y / 40.0)}]] $iterm
+      dict lappend bands [format "%s_registers_%.0f_%d_%d" $clock $nearest [expr {int($x / 40.0)}] [expr {int($y / 40.0)}]] $iterm
     }
   }
   dict for {label iterms} $bands {

@@ -36,14 +36,8 @@ proc eco_edits {} {
     set last $first_last
     set count 0
     while {$last > $clock_target && [llength $delays] > 0} {
-      set delay [lindex $delays 0]
+      set input [remove_clock_delay $root [lindex $delays 0]]
       set delays [lrange $delays 1 end]
-      set input [[$delay findITerm A] getNet]
-      set output [[$delay findITerm Y] getNet]
-      [$root findITerm A] disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $output
-      [$root findITerm A] connect $input
       est::estimate_parasitic_net [get_nets [$input getName]]
       incr count
       set last [lindex [group_arrival $root $views] 1]

@@ -225,6 +225,17 @@ proc group_arrival {root views} {
   return [list $first $last [expr {$block ? $last : ($first + $last) / 2.0}]]
 }
 
+# Take the delay buffer next to a root off, and feed the root from the delay buffer's input net, which it returns
+proc remove_clock_delay {root delay} {
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  [$root findITerm A] disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  [$root findITerm A] connect $input
+  return $input
+}
+
 # Balance sets of groups, each entry being {root, its delay buffers, set}. In each set the latest group without delay
 # buffers sets the target, and every other group gains or loses delay buffers in front of its root until the arrival
 # that group_arrival gives it to match meets it. The first pass takes a buffer for 30 ps, and each later pass the delay that a buffer gave in the
@@ -274,14 +285,8 @@ proc balance_clock_roots {roots views passes} {
 
       # Take delay buffers off next to the root
       for {set count 0} {$count < -$change} {incr count} {
-        set delay [lindex $delays 0]
+        remove_clock_delay $root [lindex $delays 0]
         set delays [lrange $delays 1 end]
-        set input [[$delay findITerm A] getNet]
-        set output [[$delay findITerm Y] getNet]
-        [$root findITerm A] disconnect
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $output
-        [$root findITerm A] connect $input
       }
 
       # Put delay buffers on next to the root

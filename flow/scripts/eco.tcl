@@ -148,41 +148,28 @@ proc electrical_misses {} {
   return [lsort -unique [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+\S+ \(VIOLATED\))} $report]]
 }
 
-# Extract the routed database
-extract_routes 5_2_detail_route.odb
-set before [eco_figures]
-set after $before
-set old_pins [net_pins 1]
-set extracted_pins [net_pins 0]
-set old_cells {}
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [[$inst getMaster] getName]
-}
-
-# Edits that a level makes on the extracted wires ahead of repair, such as the top's clock balance: its eco.tcl may
-# define eco_edits, which returns the number of cells that it took out or put in. Their nets are routed again below.
-set edits 0
-if {[llength [info procs eco_edits]] > 0} {
-  set edits [eco_edits]
-  puts "Level edits changed $edits cells"
-  if {$edits > 0} {
-    refresh_parasitics $extracted_pins
+# Pins, masters and places as they are now, against which the next edit or repair is sorted and routed
+proc snapshot {} {
+  global block old_pins extracted_pins old_cells
+  set old_pins [net_pins 1]
+  set extracted_pins [net_pins 0]
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [[$inst getMaster] getName]
   }
 }
 
-# Look for misses
-set current [eco_figures]
-set misses [expr {$edits > 0 || [dict get $current "setup slow"] < 0 || [dict get $current "setup fast"] < 0 ||
-  [dict get $current "hold slow"] < $hold_floor || [dict get $current "hold fast"] < $hold_floor ||
-  [dict get $current "slew misses"] > 0 || [dict get $current "capacitance misses"] > 0}]
-electrical_misses
-set inserted 0
-set resized 0
-set removed 0
-set rerouted 0
-set violations 0
+# Whether the figures miss a limit or the level's hold floor
+proc misses {figures} {
+  global hold_floor
+  expr {[dict get $figures "setup slow"] < 0 || [dict get $figures "setup fast"] < 0 ||
+    [dict get $figures "hold slow"] < $hold_floor || [dict get $figures "hold fast"] < $hold_floor ||
+    [dict get $figures "slew misses"] > 0 || [dict get $figures "capacitance misses"] > 0}
+}
 
-if {$misses} {
+# Repair setup, hold, slew and capacitance on the extracted wires
+proc repair {} {
+  global block scan_enable_port setup_margin hold_margin hold_buffers hold_floor extracted_pins
   # Repair on the extracted wires. Nets that repair changes are estimated from their placement, since without a
   # source the resizer falls back to wire load models (EST-0027).
   est::set_parasitics_src placement
@@ -244,6 +231,13 @@ if {$misses} {
     unset_dont_touch $held
   }
 
+}
+
+# Legalize the cells that an edit or repair put in or resized, route every net whose pins changed or moved again,
+# and stop on a net left unrouted or a rule violation
+proc route_changes {} {
+  global block old_pins old_cells report_dir level inserted resized removed rerouted violations
+  set inserted_here 0
   # Sort the cells into new, resized and unchanged ones
   set moving {}
   set locked {}
@@ -252,6 +246,7 @@ if {$misses} {
     if {![dict exists $old_cells $name]} {
       lappend moving $inst
       incr inserted
+      incr inserted_here
     } elseif {[dict get $old_cells $name] ne [[$inst getMaster] getName]} {
       lappend moving $inst
       incr resized
@@ -259,8 +254,9 @@ if {$misses} {
       lappend locked $inst
     }
   }
-  set removed [expr {[dict size $old_cells] - [llength [$block getInsts]] + $inserted}]
-  puts "Repair inserted $inserted cells, resized $resized and removed $removed"
+  set removed_here [expr {[dict size $old_cells] - [llength [$block getInsts]] + $inserted_here}]
+  incr removed $removed_here
+  puts "Inserted $inserted_here cells and removed $removed_here since the last route"
 
   # Put new cells that stand in a fence into its group, since the legalizer would move them out of it
   foreach region [$block getRegions] {
@@ -288,6 +284,7 @@ if {$misses} {
 
   # Remove the wires of every net whose pins changed or moved
   set changed 0
+  set rerouted_here 0
   dict for {name pins} [net_pins 1] {
     if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq $pins} continue
     set wire [[$block findNet $name] getWire]
@@ -303,10 +300,11 @@ if {$misses} {
   # wires of the east retire registers already filled, and stopped on GRT-0116.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      incr rerouted
+      incr rerouted_here
     }
   }
-  puts "Routing $rerouted nets again, of which $changed changed"
+  incr rerouted $rerouted_here
+  puts "Routing $rerouted_here nets again, of which $changed changed"
   global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_3_eco.congestion.rpt -verbose
   route
 
@@ -346,17 +344,57 @@ if {$misses} {
   if {$violations > 0} {
     error "$level has $violations routing violations after the ECO, listed in $report"
   }
-} else {
+}
+
+# Extract the routed database, and keep what it holds
+extract_routes 5_2_detail_route.odb
+set before [eco_figures]
+electrical_misses
+snapshot
+set inserted 0
+set resized 0
+set removed 0
+set rerouted 0
+set violations 0
+set passes {}
+
+# Edits that a level makes on the extracted wires ahead of repair, such as the top's clock balance: its eco.tcl may
+# define eco_edits, which returns the number of cells that it took out or put in. Their nets are routed and
+# extracted before any repair, since hold repair on an estimate of an edited clock net read one path of the merged
+# top at +22.0 ps that the extraction then put at +1.8 ps (runs/merged-1).
+set edits 0
+if {[llength [info procs eco_edits]] > 0} {
+  set edits [eco_edits]
+  puts "Level edits changed $edits cells"
+  if {$edits > 0} {
+    refresh_parasitics $extracted_pins
+    route_changes
+    write_db $level_dir/5_3_eco_edits.odb
+    extract_routes 5_3_eco_edits.odb
+    snapshot
+    lappend passes edits
+  }
+}
+
+# Repair while a miss is left, in two passes at most, each routed and extracted before the next is judged
+set current [eco_figures]
+while {[misses $current] && [llength [lsearch -all $passes repair*]] < 2} {
+  set pass repair[expr {[llength [lsearch -all $passes repair*]] + 1}]
+  puts "Pass $pass on the extracted wires"
+  repair
+  route_changes
+  write_db $level_dir/5_3_eco_$pass.odb
+  extract_routes 5_3_eco_$pass.odb
+  snapshot
+  set current [eco_figures]
+  electrical_misses
+  lappend passes $pass
+}
+if {[llength $passes] == 0} {
   puts "No edit and no setup, hold, slew or capacitance miss: the database is written unchanged"
 }
 close_stage 5_3_eco.odb
-
-# Extract the written database
-if {$misses} {
-  extract_routes 5_3_eco.odb
-  set after [eco_figures]
-  electrical_misses
-}
+set after $current
 
 # Tabulate the figures before and after
 set minutes [expr {([clock seconds] - $start) / 60.0}]
@@ -364,7 +402,7 @@ set lines [list [format "%-26s %10s %10s" figure before after]]
 dict for {name value} $before {
   lappend lines [format "%-26s %10s %10s" $name $value [dict get $after $name]]
 }
-foreach {name value} [list "cells inserted" $inserted "cells resized" $resized "cells removed" $removed \
+foreach {name value} [list "passes" [llength $passes] "cells inserted" $inserted "resizes" $resized "cells removed" $removed \
   "nets rerouted" $rerouted "routing violations" $violations] {
   lappend lines [format "%-26s %10s %10s" $name "" $value]
 }
