@@ -89,3 +89,9 @@ merged-signoff:
 	$(MAKE) --no-print-directory -k merged-signoff-bpu_bank merged-signoff-bpu_top || failed=1; \
 	$(MAKE) --no-print-directory -k merged-frozen merged-checks || failed=1; \
 	exit $$failed
+
+# Worst setup path at SS of each read-modify-write and fold region of the merged bank, for the run records. It fails
+# where a region has no path, as on the index unit (LEVEL=bpu_index), which has none of these registers.
+.PHONY: merged-rmw-paths
+merged-rmw-paths:
+	LEVEL=bpu_bank LEVEL_DIR=$(MERGED_DIR)/bpu_bank $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/rmw_paths.tcl
