@@ -230,6 +230,6 @@ signoff:
 	if [ -n "$(filter merged,$(SIGNOFF_REVISIONS))" ]; then \
 	  $(MAKE) --no-print-directory -k merged-frozen merged-checks || failed=1; \
 	  $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(MERGED_DIR)/handoff HANDOFF_TOP_SIGNOFF=bpu_top-merged HANDOFF_SIGNOFF_DIR=$(BUILD_DIR)/signoff \
-	    BUILD_DIR=$(MERGED_DIR) REUSED_PARTITIONS='$(MERGED_REUSED)' REUSED_BUILD_DIR=$(BUILD_DIR) || failed=1; \
+	    BUILD_DIR=$(MERGED_DIR) RTL_DIR=$(MERGED_DIR)/rtl REUSED_PARTITIONS='$(MERGED_REUSED)' REUSED_BUILD_DIR=$(BUILD_DIR) || failed=1; \
 	fi; \
 	exit $$failed
