@@ -210,7 +210,7 @@ microarchitecture before its RTL was written.
        queued entry of the row behind it, an entry just made by the older request of the same pair included.
      - ``test=merge`` (the sequence at +126, and mirrored at -127), checked against the reference model, on the
        base RTL and on the merged copy
-     - open
+     - passes on both at ``65d658a`` (CI, and the bench of release run 2)
    * - DR-22
      - The trial's fold sat in series with the forwarding loop, about 150 ps on the update path against +149.9 ps of
        unplaced slack, so the full rule started with no margin before wires, and an outline chosen by utilization
@@ -220,7 +220,8 @@ microarchitecture before its RTL was written.
        -2 to +2, so the forwarding loop is unchanged. The bank outline is chosen from a placed and globally routed
        trial of the full rule at 54 to 56% with positive slack on the update paths at SS, before the base's final run.
      - placement and global-route record of the merged bank, and the merged bank's sign-off slack
-     - open
+     - passes in release run 2: the merged bank signs off with +6.6 ps of setup at SS (a port budget into the fold);
+       the forwarding loop has +261.7 ps and the fold from registers +317.9 ps on the flow's extraction
    * - DR-23
      - Six SRAMs at 1.8 mW over the shrunken index unit (6,840 um2) with logic at the bank's density draw about
        2.25 W/mm2, 11% above the bank row, and the drop analysis puts that current on the index unit's pin centre
@@ -229,8 +230,8 @@ microarchitecture before its RTL was written.
      - Each partition's M6 supply pins are crossed at their middle by a VDD and VSS pair of M7 straps, and the M8 and
        M9 mesh takes a 2 um strap a rail every 5.4 um. Each partition's worst node is reported on its own.
      - ``ir`` of the top's sign-off run, and ``make partition-drop`` (worst node of each partition)
-     - open. A trial of this grid on the route-2 top, before the index unit shrank, gave 1.89% at worst, at
-       ``u_index`` (run record "Closure", grid trial)
+     - passes in release run 2: the top's ``ir`` passes at 1.48%, and the worst node of each partition is 1.26%
+       (VDD) and 1.48% (VSS) at ``u_index``, 1.02% to 1.35% at the banks
    * - DR-24
      - The full merge rule adds far more than the requirements' 2,200 cells a bank. Two row compares and six more bits
        in each of the 160 entries of a bank come to about 4,200 cells before any fold logic, and the outline fixed at
@@ -241,14 +242,15 @@ microarchitecture before its RTL was written.
        at about 55% and the base at about 39%. The locked outline goal of the bank and of the top, and the base's
        utilization window, no longer hold, and stand in ``signoff/pending`` with that reason.
      - placement and global-route record of the merged bank in both outlines (run record "Closure")
-     - open
+     - outline changed; the die-area goals of the bank and the top and the base bank's utilization window stand in
+       ``signoff/pending`` (release run 2: base bank 38.9% as placed)
    * - DR-25
      - The planning table of "Sizes and margins" (an 89 x 101 um bank, a 385 x 193 um top) contradicts the outlines
        fixed at RTL freeze, and a 104 um bank row cannot fit a 2:1 top of that height.
      - medium
      - The table gives the frozen and the resized outlines with the measured area of a placed cell.
-     - Specification, "Sizes and margins"
-     - open
+     - Specification, "Sizes and margins", "Outlines as built"
+     - fixed in the specification with the figures of release run 2
    * - DR-26
      - A core reset that the synchronizer holds for a single cycle can leave a half with one credit more than its
        queue has entries. A credit returned in the reset cycle reaches the top's credit register after the index unit
@@ -267,7 +269,7 @@ microarchitecture before its RTL was written.
      - The write is ``sweep_active | rmw_valid`` and each lane's mask is ``sweep_active | (rmw_valid & lane_enable)``.
        ``credit_return`` counts requests, 0 to 2 a half in the merged revision.
      - ``test=merge`` (credits of a folded entry, idle cycles after a fold), on the merged copy
-     - open
+     - passes at ``65d658a`` (CI, and the merged bank's bench and gate-level runs in release run 2)
    * - DR-28
      - The fold chain of the merged revision could start from the discard decision, which depends on the lookup's
        row in the same cycle, and so put the lookup input in series with both pushes' fold decisions.
@@ -275,7 +277,7 @@ microarchitecture before its RTL was written.
      - The head that a discard may remove is excluded from the fold targets by a registered flag (its blocked count
        at the limit), which loses an occasional fold and never a request.
      - merged bank's sign-off slack
-     - open
+     - passes in release run 2 (+6.6 ps at SS, on a port budget)
 
 Items settled in design
 -----------------------
@@ -294,7 +296,7 @@ The review left four items to the design. Each was settled as follows.
      - Rows that return are correct, and records accepted in the last five cycles before ``lookup_ready`` falls may
        return none.
      - ``test=core_reset``
-     - open
+     - passes at ``65d658a`` on both revisions
    * - size of the merge row search at 16 entries a half
      - A search of every entry by both pushes cost up to +8,400 cells a bank. The trial patch compares only the
        older branch's push with every entry, on a 10-bit row and slot key, and adds 2,948 placed cells at depth 20.
@@ -303,8 +305,8 @@ The review left four items to the design. Each was settled as follows.
    * - static drop at the top at about 2 W/mm2
      - Each bump site feeds the M9 straps as a source spread over a pad-sized area.
      - static IR drop of the top in sign-off
-     - open
+     - passes in release run 2 (1.48% against 2.2%)
    * - width of the channels between banks
      - About 10 um, within the 12 um limit.
      - ``scripts/check_floorplan``
-     - open
+     - passes in release run 2: 10.37 to 10.39 um between banks

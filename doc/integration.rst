@@ -115,23 +115,27 @@ Clock and reset
 
 ``clk`` enters at the south-west corner and should come from the core's clock spine. The specification gives at most
 600 ps of insertion delay from the ``clk`` pin to any register or SRAM clock pin and at most 100 ps of skew across the
-whole hierarchy, so that you can balance fetch's tree to the block. The base top of runs/top-clock-1 measured, flat
+whole hierarchy, so that you can balance fetch's tree to the block. Release run 2 (runs/release-2) measured, flat
 from the pin over the routed hierarchy (``make clock-skew``):
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - insertion, earliest register to latest sink
+   * - revision and corner
+     - insertion, earliest sink to latest sink
      - skew over the registers
-   * - SS
-     - 494.1 to 566.7 ps
-     - 72.6 ps
-   * - FF
-     - up to 364.4 ps
-     - 58.0 ps
-
-The merged top's figures are not measured yet (runs/merged-1).
+   * - base, SS
+     - 490.9 to 569.8 ps
+     - 79.0 ps
+   * - base, FF
+     - up to 365.2 ps
+     - 62.3 ps
+   * - merged, SS
+     - 479.4 to 566.0 ps
+     - 86.6 ps
+   * - merged, FF
+     - up to 361.0 ps
+     - 70.6 ps
 
 Balance fetch to the mean arrival of the block's port registers, which the port budgets below count from.
 
@@ -274,9 +278,9 @@ Known limits
 
 - A core reset that the synchronizer holds for one cycle only can leave a table half with one credit more than its
   queue has entries (design review DR-26, open). Hold ``rst_n`` low for at least three ``clk`` cycles.
-- The merged revision is routed but not signed off: its top misses the clock slew limit at TT on 16 register clock
-  pins (82.4 ps against 60 ps), and its gate-level simulation stops on an assertion in the merged queue RTL before the
-  first reset (runs/merged-1). Its views are not part of a hand-off yet.
+- The merged revision signs off as the base does, open only on the die-area goal, but its hand-off views were not
+  built in release run 2 (runs/release-2); build them with ``make signoff`` or the merged ``make handoff`` step before
+  integrating it. Its worst hold at FF is +5.8 ps, on a scan link between two banks.
 - Timing arcs through the SRAMs rest on the kit's typical-only SRAM view, and the SRAM itself is the kit's
   ``fakeregfile_128x64``, a placeholder with no silicon behind it.
 - ``top.sdc`` takes the mean register clock arrival from a helper of the sign-off tool on this machine (Hand-off

@@ -389,6 +389,49 @@ reach 56% in this outline, and with 10% about 58%. The outline of each level is 
 placed area of the base and a trial synthesis of the merged bank, and the placed cell counts and measured outlines are
 recorded then. Until that point the figures above are planning figures.
 
+Outlines as built
+~~~~~~~~~~~~~~~~~
+
+The planning table above is superseded. The limits' die areas are the outlines fixed at RTL freeze, and the bank's
+was then enlarged for the full merge rule (see "Merged revision", Size), which widens the top with the bank row. The
+built figures come from release run 2: cells as placed (``make targets``), and the cell area per cell and the die
+from the sign-off run of the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 14 14 12
+
+   * - level
+     - outline at RTL freeze (um)
+     - outline as built (um)
+     - cells as placed
+     - utilization as placed
+     - cell area a routed cell (um2)
+   * - bank, base
+     - 104.004 x 103.950 (10,812 um2)
+     - 116.640 x 116.640 (13,605 um2)
+     - 20,476
+     - 38.9%
+     - 0.139
+   * - bank, merged
+     - 104.004 x 103.950 (10,812 um2)
+     - 116.640 x 116.640 (13,605 um2)
+     - 35,966
+     - 55.1%
+     - 0.139
+   * - index unit
+     - 101.088 x 67.500 (6,823 um2, against at most 6,840)
+     - unchanged
+     - 11,896
+     - 52.9%
+     - 0.142
+   * - top
+     - 448.848 x 224.640 (100,830 um2)
+     - 500.256 x 250.290 (125,209 um2)
+     - 8,370 (base)
+     - channels 10.37 to 11.07 um
+     -
+
 Pins
 ~~~~
 
@@ -934,8 +977,9 @@ Size
 
 The requirements estimate the merging at about 2,200 cells a bank. The full rule needs two 7-bit word compares, a room
 check and six more bits in each of the 160 entries of a bank, and 23 more bits in each read-modify-write register.
-Its patch synthesizes to 37,156 cells against the base's 21,097 (+16,059), and the merged bank places at 35,867 cells
-against the base's 20,396, about seven times the estimate. Almost all of the growth is in the queues.
+In release run 2 its patch synthesizes to 37,307 cells against the base's 21,089 (+16,218, sign-off ``size``), and the
+merged bank places at 35,966 cells against the base's 20,476 (``make targets``), about seven times the estimate.
+Almost all of the growth is in the queues.
 
 .. list-table::
    :header-rows: 1
@@ -952,10 +996,10 @@ against the base's 20,396, about seven times the estimate. Almost all of the gro
      - 69.5%
    * - merged
      - 116.640 x 116.640 um
-     - 55.0%
+     - 55.1% (release run 2)
    * - base
      - 116.640 x 116.640 um
-     - about 39%
+     - 38.9% (release run 2)
 
 The outline fixed at RTL freeze could not hold the merged bank at 55% (54 to 56), so the bank outline of both revisions
 is 116.640 um square, with a core of 114.48 um square (2,120 sites by 424 rows). The base then fills about 39% of it

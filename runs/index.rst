@@ -349,6 +349,61 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 0
      - 125,209 die
      -
+   * - :doc:`release-2`
+     - ``65d658a``
+     - ``bpu_index``, clean ``make signoff`` of both revisions
+     - sign-off, PASS
+     - +38.8
+     - 0
+     - +11.5 at FF
+     - 0
+     - 0
+     - 6,823 die, 14,215 cells
+     - 52.9% placed
+   * - :doc:`release-2`
+     - ``65d658a``
+     - ``bpu_bank``
+     - sign-off, OPEN (goals: die area)
+     - +145.7
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 13,605 die, 23,278 cells
+     - 38.9% placed
+   * - :doc:`release-2`
+     - ``65d658a``
+     - ``bpu_top``
+     - sign-off, OPEN (goals: die area; levels)
+     - +68.1
+     - 0
+     - +19.3 at FF
+     - 0
+     - 0
+     - 125,209 die
+     - 
+   * - :doc:`release-2`
+     - ``65d658a``
+     - ``bpu_bank-merged``
+     - sign-off, OPEN (goals: die area)
+     - +6.6
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 13,605 die, 39,185 cells
+     - 55.1% placed
+   * - :doc:`release-2`
+     - ``65d658a``
+     - ``bpu_top-merged``
+     - sign-off, OPEN (goals: die area; levels)
+     - +87.4
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 125,209 die
+     - 
 
 .. toctree::
    :hidden:
@@ -367,3 +422,4 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    release-1
    top-clock-1
    merged-1
+   release-2

@@ -21,18 +21,18 @@ bpu_bank-merged,bench_trained_per_kcycle_busy,1132.7
 bpu_bank-merged,bench_trained_per_kcycle_idle,1996
 bpu_bank-merged,bench_trained_per_kcycle_loop,1937.8
 bpu_bank-merged,bench_trained_per_kcycle_loop_entry,1932.5
-bpu_bank-merged,cell_area_um2,5434.01
+bpu_bank-merged,cell_area_um2,5452.64
 bpu_bank-merged,core_area_um2,13105.7
 bpu_bank-merged,die_area_um2,13604.9
 bpu_bank-merged,excepted_endpoints,0
 bpu_bank-merged,exceptions,1
-bpu_bank-merged,hold_slack_ns,0.010435
+bpu_bank-merged,hold_slack_ns,0.00953
 bpu_bank-merged,period_ns,1.25
-bpu_bank-merged,power_mw,61.094
-bpu_bank-merged,setup_slack_ns,0.026445
-bpu_bank-merged,synth_cells,37148
+bpu_bank-merged,power_mw,61.1182
+bpu_bank-merged,setup_slack_ns,0.006597
+bpu_bank-merged,synth_cells,37307
 bpu_bank-merged,timed_endpoints,22265
-bpu_bank-merged,wire_length_um,245445
+bpu_bank-merged,wire_length_um,244451
 bpu_index,bench_cycles,9049
 bpu_index,bench_trained_per_kcycle_busy,886.4
 bpu_index,bench_trained_per_kcycle_idle,1856.5
@@ -55,16 +55,34 @@ bpu_top,bench_trained_per_kcycle_busy,886.4
 bpu_top,bench_trained_per_kcycle_idle,1856.5
 bpu_top,bench_trained_per_kcycle_loop,1000.4
 bpu_top,bench_trained_per_kcycle_loop_entry,998.7
-bpu_top,cell_area_um2,1724.62
+bpu_top,cell_area_um2,1730.18
 bpu_top,core_area_um2,123593
 bpu_top,die_area_um2,125209
 bpu_top,excepted_endpoints,324
 bpu_top,exceptions,17
-bpu_top,hold_slack_ns,0.019808
+bpu_top,hold_slack_ns,0.019292
 bpu_top,max_delays_ns,1.25
 bpu_top,period_ns,1.25
-bpu_top,power_mw,275.984
-bpu_top,setup_slack_ns,0.141328
+bpu_top,power_mw,276.047
+bpu_top,setup_slack_ns,0.06811
 bpu_top,synth_cells,5197
 bpu_top,timed_endpoints,15462
-bpu_top,wire_length_um,278537
+bpu_top,wire_length_um,278108
+bpu_top-merged,bench_cycles,9049
+bpu_top-merged,bench_trained_per_kcycle_busy,1132.7
+bpu_top-merged,bench_trained_per_kcycle_idle,1996
+bpu_top-merged,bench_trained_per_kcycle_loop,1937.8
+bpu_top-merged,bench_trained_per_kcycle_loop_entry,1932.5
+bpu_top-merged,cell_area_um2,1731.96
+bpu_top-merged,core_area_um2,123593
+bpu_top-merged,die_area_um2,125209
+bpu_top-merged,excepted_endpoints,324
+bpu_top-merged,exceptions,17
+bpu_top-merged,hold_slack_ns,0.005821
+bpu_top-merged,max_delays_ns,1.25
+bpu_top-merged,period_ns,1.25
+bpu_top-merged,power_mw,293.034
+bpu_top-merged,setup_slack_ns,0.087411
+bpu_top-merged,synth_cells,5197
+bpu_top-merged,timed_endpoints,15462
+bpu_top-merged,wire_length_um,278465

@@ -4,38 +4,39 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Release run 1 (runs/release-1) built every level of the base revision with `make signoff` from a clean checkout of `4e412d1` and an empty `build/`, from the frozen RTL of `701bb6d` to GDS. The base top was then rebuilt at `c9d35c3` with its clock balanced on extracted wires, and signed off at `e3d89e8` (runs/top-clock-1). The merged revision was routed at every level for the first time (runs/merged-1).
+The design is not signed off. Release run 2 (runs/release-2) built both revisions at every level with `make signoff` from a clean checkout of `65d658a` and an empty `build/`, from the frozen RTL of `701bb6d` (and `eco/merge.patch` for the merged revision) to GDS, ECO stages included.
 
-- `bpu_index` is signed off (`SIGNOFF PASS`, 27 checks, and 28 in its `--release` run; release run 1).
-- `bpu_bank` passes 26 checks and is `SIGNOFF OPEN` on one: `goals`, for the die area (release run 1). The full update-merging rule needs a 116.64 um square bank, in which the merged bank places at 55.0% and the base at 38.9%.
-- `bpu_top` is `SIGNOFF OPEN`: 27 checks pass, and `goals` (die area) and `levels` (the bank is open) are open (runs/top-clock-1). Clock insertion across the hierarchy is now 566.7 ps at SS (603.7 before) with 72.6 ps of skew, and flat timing passes in both modes at both corners.
-- Merged revision: `bpu_bank-merged` passes 28 checks and is open on the die-area goal only; its loop training rate is 1,937.8 per 1,000 cycles. `bpu_top-merged` fails `clocks` (16 clock pins at 82.4 ps against 60 ps at TT) and `gatesim` (an assertion of the merged queue RTL fires before the first reset), and flat hold at FF misses by 3.7 ps. Its macro placement and power grid equal the base's (`make merged-frozen`).
-- Own checks of the base pass but for the base bank's utilization (38.9% against 49 to 51%, for the shared outline). The merged hierarchy places 163,746 cells against about 108,000.
+- `bpu_index` is signed off: `SIGNOFF PASS`, 28 checks.
+- `bpu_bank` is `SIGNOFF OPEN`: 27 checks pass, and `goals` is open on the die area. The full update-merging rule needs a 116.64 um square bank, in which the merged bank places at 55.1% and the base at 38.9%.
+- `bpu_top` is `SIGNOFF OPEN`: 27 checks pass, and `goals` (die area) and `levels` (the bank is open) are open. Clock insertion across the hierarchy is 569.8 ps at SS with 79.0 ps of skew, and flat timing passes in both modes at both corners.
+- `bpu_bank-merged` is `SIGNOFF OPEN`: 28 checks pass, and `goals` is open on the die area alone; its loop training rate is 1,937.8 per 1,000 cycles.
+- `bpu_top-merged` is `SIGNOFF OPEN`: 28 checks pass, and `goals` (die area) and `levels` (the merged bank is open) are open. Its clock slew and gate-level misses of runs/merged-1 are mended; clock insertion is 566.0 ps at SS with 86.6 ps of skew, and flat timing passes in both modes at both corners. Its macro placement and power grid equal the base's (`make merged-frozen`).
+- Own checks pass but for the base bank's utilization (38.9% against 49 to 51%, for the shared outline) and the merged hierarchy's cell count (164,137 against about 108,000).
 
-Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not marked: no single `make signoff` run has yet built and signed off both revisions.
+Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not marked: the die-area goals of the bank and the top cannot be met with the outline that the full merge rule needs, so no level but the index unit can give `SIGNOFF PASS`.
 
 ## Targets
 
-Figures name the run that gave them: release run 1 is `make signoff` at `4e412d1` (runs/release-1); top-clock-1 is the base top rebuilt at `c9d35c3` and signed off at `e3d89e8`; merged-1 is the merged revision built at `c9d35c3` and signed off at `e3d89e8`.
+Figures come from release run 2 (`make signoff` at `65d658a`, runs/release-2) unless they name another run.
 
 | target | specification | base | merged |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +145.7 ps, index +38.8 ps (release-1), top +141.3 ps (top-clock-1) in sign-off; flat +40.9 ps | bank +26.4 ps (a port budget into the merge logic), forwarding loop +213.1 ps, fold +350.7 ps from registers; top +77.1 ps on the flow's extraction (merged-1) |
-| hold at SS and FF, 10 ps uncertainty | met | bank +5.2 ps, index +11.5 ps (release-1), top +19.8 ps at FF (top-clock-1) in sign-off; flat +5.2 ps at FF | bank +10.4 ps at FF in sign-off; top passes `slack` in sign-off, flat -3.7 ps at FF through `u_index` (missed, merged-1) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +145.7 ps, index +38.8 ps, top +68.1 ps in sign-off; flat +41.0 ps | bank +6.6 ps (a port budget into the fold logic), forwarding loop +261.7 ps, fold +317.9 ps from registers (flow extraction); top +87.4 ps in sign-off; flat +41.0 ps |
+| hold at SS and FF, 10 ps uncertainty | met | bank +5.2 ps, index +11.5 ps, top +19.3 ps at FF in sign-off; flat +5.2 ps at FF | bank +9.5 ps at FF in sign-off; top +5.8 ps at FF in sign-off (a scan link between banks); flat +5.8 ps at FF |
 | lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | 5 (same bench on the merged copy) |
 | trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | 1,996.0 |
 | trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 | 1,132.7 |
 | trained per 1,000 cycles, one-block loop | at least 900 | 1,000.4 | 1,937.8 (own goal at least 1,800) |
-| cells as placed | about 108,000 | 102,170: bank 20,476 each, index 11,896, top 8,370 (window 97,200 to 118,800) | 163,746 (missed): bank 35,867 each, top 8,382 (merged-1) |
-| SLVT share | at most 28% | 14.9% over the hierarchy as placed | 12.8% (merged-1) |
-| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 566.7 ps and 72.6 ps at SS, 364.4 and 58.0 ps at FF, flat from the `clk` port to every register and SRAM (top-clock-1) | not measured; sign-off `clocks` fails on clock slew at TT (merged-1) |
-| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.75%, index 0.67%, top 1.48% | bank 0.72%; top passes `ir` (merged-1) |
-| power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions | bank 61.1 mW (merged-1) |
+| cells as placed | about 108,000 | 102,170: bank 20,476 each, index 11,896, top 8,370 (window 97,200 to 118,800) | 164,137 (missed): bank 35,966 each, top 8,377 |
+| SLVT share | at most 28% | 14.9% over the hierarchy as placed | 13.1% |
+| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 569.8 ps and 79.0 ps at SS, 365.2 and 62.3 ps at FF, flat from the `clk` port to every register and SRAM | 566.0 ps and 86.6 ps at SS, 361.0 and 70.6 ps at FF |
+| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.75%, index 0.67%, top 1.48% | bank 0.75%; top 1.48% |
+| power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions | bank 61.1 mW; top 293.0 mW with the partitions |
 | top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (goal at most 100,830 um2 missed), channels 10.37 to 11.07 um | the base's |
-| bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 38.9% as placed | the base's, 55.0% as placed (merged-1) |
+| bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 38.9% as placed | the base's, 55.1% as placed |
 | index outline | 3:2 at 53% | 101.09 x 67.50 um, 52.9% as placed | the base's index unit |
-| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; partitions and top pass `drc` | bank and top 0 router violations; bank passes `drc` (merged-1) |
-| mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 | bank 28/30 and 19/20 |
+| routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; every level passes `drc` | bank and top 0 router violations; bank passes `drc`; top passes `drc` |
+| mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 | bank 28/30 and 19/20; top 27/30 and 18/20 (three survivors in the fold logic have no better test yet) |
 
 ## Outlines
 
@@ -88,10 +89,9 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-- The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`, with rows for the merged configurations too.
-- Merged top: the clock slew miss at TT needs the tree builder to keep `core_reset_n` on a nearby leaf (or a clock slew repair after the tree); the assertion that `eco/merge.patch` adds needs a guard that waits for a reset, which changes the merged bank's synthesis and so rebuilds the merged revision; the ECO stage reads an edited clock net on an estimate, which left one hold path through `u_index` at +1.8 ps as extracted and -3.7 ps flat. Then `make merged-signoff` and the merged clock tree check run again (runs/merged-1).
-- The merged hierarchy places 163,746 cells against about 108,000: the full merge rule costs about 12,600 cells a bank.
-- `signoff run --release`: `bpu_index` passes; `bpu_bank` fails on its open die-area goal; the tops were not run. Release 1.0 is not marked, and no `make signoff` run has built both revisions in one go.
+- The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`, with rows for the merged configurations too. They are why no level but the index unit gives `SIGNOFF PASS`, and why release 1.0 is not marked.
+- The merged hierarchy places 164,137 cells against about 108,000: the full merge rule costs about 15,500 cells a bank, where the specification estimates 2,200.
+- `signoff run --release` (release run 2): `bpu_index` passes (29 checks); `bpu_bank` and `bpu_bank-merged` fail on their open die-area goals, since `--release` allows nothing open; the tops were not run (over an hour each), and would fail on the same goal. The merged revision's hand-off views were not built in release run 2 (runs/release-2, "Not run or not finished").
 - A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). The fix changes the frozen RTL and is not made. The integration notes ask for `rst_n` low for at least three cycles.
-- The repair rounds at the end of `flow/scripts/detail_route.tcl` have still not run on a real database: every level routed to 0 violations before them. The ECO stage's own rounds did run (runs/eco-1, runs/top-clock-1).
-- Partition detailed routing is slow (the bank 7,109 s at seven threads, the merged bank 6,148 s at ten); the cause is not analysed.
+- The merged top's ECO stage could not lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.8 ps at FF, a scan input of `g_bank[1]`): its repair rounds changed nothing after the first, and its second repair pass cost about 15 minutes for no gain. Sign-off reads hold as passing. The stage does not yet stop a pass that changes nothing.
+- Partition detailed routing is slow (the bank 4,672 s, the merged bank 6,492 s at five threads). Release run 2 traced it to M2 pin access in densely packed rows, not to global congestion; the placement density and layer settings that would test this have not been run (runs/release-2, "Detailed routing time").
