@@ -66,7 +66,8 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make merged-signoff` | the merged revision's sign-off runs (`signoff/bpu_bank-merged.toml`, `signoff/bpu_top-merged.toml`), the comparison of its macro placement and power grid with the base (`make merged-frozen`), and its targets, flat timing and clock tree |
 | `scripts/check_xprop.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
-| `make -j3 signoff` | every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks; both revisions take about six to seven hours on this machine (release run 1, base only, took about four), and it fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
+| `make -j5 signoff NUM_CORES=5 SIGNOFF_CORES=6` | both revisions at every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks and the hand-off views of both revisions (`SIGNOFF_REVISIONS=base` leaves the merged one out); release run 2 took about five hours on 15 cores, and the target fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
+| `make merged-rmw-paths` | the worst setup path at SS of each read-modify-write and fold region of the merged bank, from its routed database |
 
 Results go to `build/`, which is not committed.
 
