@@ -30,7 +30,10 @@ set regions [list \
 set failed 0
 set lines [list [format "%-46s %-64s %8s" region "worst path (start to end)" "slack"]]
 foreach {name arguments} $regions {
-  set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 1]
+  set paths {}
+  if {[llength [lindex $arguments end]] > 0} {
+    set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 1]
+  }
   if {[llength $paths] == 0} {
     lappend lines [format "%-46s %-64s %8s" $name "no path found" "-"]
     set failed 1
