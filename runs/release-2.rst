@@ -111,7 +111,8 @@ power. Their detailed routing ran at five threads here and at seven there. Neith
 The merged bank places at 55.1% (window 54 to 56%) with 35,966 cells as placed, 14.0% SLVT. Its detailed routing
 took 6,492 s (13,879, 2,143, 1,454, 67, 2, 2 and 0 violations), and the ECO stage found no miss on the flow's
 extraction. Read-modify-write and fold regions at SS on the flow's extraction (``make merged-rmw-paths``, commit
-``0c4d2c1``, on this run's database; it fails on the index unit, which has none of these registers):
+``0c4d2c1``, on this run's database; at ``19be720`` it gives the same figures, and prints "RMW PATHS FAIL: a region
+has no path" on the index unit, which has none of these registers):
 
 .. code-block:: text
 
@@ -306,3 +307,6 @@ Not run or not finished
   so a rerun in this clone would rebuild the merged revision, about three hours; it was left for a later run. The
   base's hand-off views were built (``build/handoff``).
 - The three new survivors of the merged top's mutant draw (above) have no better test yet.
+- Repeating the merged hand-off step by hand at four threads rebuilt ``vars.tcl`` of the merged levels with
+  ``-threads 4``; every stage after synthesis hashes ``vars.tcl``, so the thread count alone would have redone the
+  merged revision from its floorplan. It was stopped, and ``vars.tcl`` rebuilt at five threads.
