@@ -4,7 +4,7 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Release run 2 (runs/release-2) built both revisions at every level with `make signoff` from a clean checkout of `65d658a` and an empty `build/`, from the frozen RTL of `701bb6d` (and `eco/merge.patch` for the merged revision) to GDS, ECO stages included.
+The design is not signed off. Release run 2 (runs/release-2) built both revisions at every level with `make signoff` from a clean checkout of `65d658a` and an empty `build/`, from the frozen RTL of `701bb6d` (and `eco/merge.patch` for the merged revision) to GDS, ECO stages included. Two of its steps were repeated by hand on the same databases, and the merged hand-off views were not built (see the record).
 
 - `bpu_index` is signed off: `SIGNOFF PASS`, 28 checks.
 - `bpu_bank` is `SIGNOFF OPEN`: 27 checks pass, and `goals` is open on the die area. The full update-merging rule needs a 116.64 um square bank, in which the merged bank places at 55.1% and the base at 38.9%.
@@ -13,7 +13,7 @@ The design is not signed off. Release run 2 (runs/release-2) built both revision
 - `bpu_top-merged` is `SIGNOFF OPEN`: 28 checks pass, and `goals` (die area) and `levels` (the merged bank is open) are open. Its clock slew and gate-level misses of runs/merged-1 are mended; clock insertion is 566.0 ps at SS with 86.6 ps of skew, and flat timing passes in both modes at both corners. Its macro placement and power grid equal the base's (`make merged-frozen`).
 - Own checks pass but for the base bank's utilization (38.9% against 49 to 51%, for the shared outline) and the merged hierarchy's cell count (164,137 against about 108,000).
 
-Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not marked: the die-area goals of the bank and the top cannot be met with the outline that the full merge rule needs, so no level but the index unit can give `SIGNOFF PASS`.
+Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not marked: the merged revision's hand-off views are not built yet and the tops have no `--release` run. The die-area goals of the bank and the top cannot be met with the outline that the full merge rule needs, so no level but the index unit can give `SIGNOFF PASS`; a release will go on from these databases, marked as not signed off.
 
 ## Targets
 
