@@ -3269,6 +3269,107 @@ module bpu_tb;
     end
   endtask
 
+  // Opposite requests at every queue position. The requests of one word alternate in direction on one lane, so each
+  // meets the youngest entry of its word holding the other direction there, takes an entry of its own, and is met in
+  // turn one position higher. The four rounds of a phase give each position both branches and both directions, on a
+  // lane and on its complement.
+  task automatic opposite_round(input int phase, input int word, input int lane, input int first_branch,
+                                input bit first_taken);
+    bit taken;
+    taken = first_taken;
+    add_event(word, lane, taken);
+    for (int position = 0; position < queue_depth - 1; position++) begin
+      taken = !taken;
+      if ((first_branch + position) % 2 == 0) begin
+        add_event(word, lane, taken);
+      end else begin
+        add_event(OTHER_HALF, int'($urandom_range(7, 0)), 1'($urandom), word, lane, taken);
+      end
+    end
+    round_observed.push_back(word);
+    fold_round(phase, $sformatf("phase %0d, opposite requests on lane %0d, entry 0 met by branch %0d", phase, lane,
+                                first_branch));
+  endtask
+
+  // Shifts. A branch alone, then pairs of two new words, each of which reaches the half in the cycle in which a
+  // lookup takes the head. The queue shifts down as both requests take entries, so the younger one lands at entry 1
+  // for the first pair and one entry higher for each pair after it. The weight image then shows any request lost.
+  // The spacing lets the taken head's credit return before the next pair issues, since a pair that waited for
+  // credits would miss its lookup.
+  localparam int SHIFT_LEAD = 4;
+  localparam int SHIFT_SPACING = 10;
+
+  task automatic shift_round(input int phase, input int words [$]);
+    retire_item_t item;
+    int pairs;
+    int aim [$];
+    int next;
+    int k;
+    bit taken;
+    pairs = queue_depth - 2;
+    $display("merge: phase %0d, %0d pairs that each make two entries as a lookup takes the head", phase, pairs);
+
+    // Retire the branch alone in cycle 1 and pair j in cycle SHIFT_LEAD + SHIFT_SPACING * j
+    retire_queue.push_back(empty_retire());
+    item = empty_retire();
+    taken = 1'($urandom);
+    push_retire_lane(item, 0, phase_tag(words[0], phase), 3'($urandom), taken, wrong_sum(taken));
+    retire_queue.push_back(item);
+    for (int j = 0; j < pairs; j++) begin
+      while (retire_queue.size() < SHIFT_LEAD + SHIFT_SPACING * j) begin
+        retire_queue.push_back(empty_retire());
+      end
+      item = empty_retire();
+      for (int b = 0; b < 2; b++) begin
+        taken = 1'($urandom);
+        push_retire_lane(item, b, phase_tag(words[1 + 2 * j + b], phase), 3'($urandom), taken, wrong_sum(taken));
+      end
+      retire_queue.push_back(item);
+      aim.push_back(SHIFT_LEAD + SHIFT_SPACING * j + merge_latency - 3);
+    end
+
+    // Hold the port, and look up the head, which is the word of the j-th request queued, as pair j arrives
+    next = 0;
+    k = 0;
+    while (next < pairs) begin
+      if (k == aim[next]) begin
+        round_lookup(words[next], phase, CHECK_TAG);
+        next++;
+      end else begin
+        round_lookup(0, phase, CHECK_TAG);
+      end
+      k++;
+    end
+    wait_queues();
+    wait_cycles(ROUND_DRAIN);
+  endtask
+
+  // Opposite requests and shifts at every queue position, with words of their own in each phase
+  task automatic order_positions();
+    int word;
+    int lane;
+    int words [$];
+    for (int phase = 0; phase < 2; phase++) begin
+      phase_words.delete();
+      while (phase_words.size() < 2 * queue_depth - 2) begin
+        word = int'($urandom_range(126, 1));
+        if (word_free(word)) begin
+          phase_words.push_back(word);
+        end
+      end
+      words = phase_words[1:$];
+      lane = int'($urandom_range(7, 0));
+      $display("merge: phase %0d, half (t + %0d) mod 2 of table t held, opposite word %0d", phase, phase,
+               phase_words[0]);
+      check_phase_rows(phase);
+      for (int round = 0; round < 4; round++) begin
+        opposite_round(phase, phase_words[0], (round % 2 == 0) ? lane : 7 - lane, round / 2, 1'(round % 2));
+      end
+      shift_round(phase, words);
+      check_phase_rows(phase);
+    end
+  endtask
+
   task automatic test_merge();
     int depth;
     longint dropped_total;
@@ -3316,6 +3417,7 @@ module bpu_tb;
     end
     queue_depth = depth;
     fold_positions();
+    order_positions();
     $display("merge: %0d cycles", cycle - start_cycle);
   endtask
 
