@@ -264,3 +264,149 @@ at those ports.
    * - 8, a fault that must show
      -
      - 4,645
+
+Merged top survivors
+~~~~~~~~~~~~~~~~~~~~
+
+The merged top's draw in release run 2 (``make signoff`` on ``65d658a``, :doc:`release-2`) caught 27 of 30 mutants
+and 18 of 20 in control logic, within the bars, and left five survivors. Three sit in the fold and shift logic of the
+update queue, at entries and branches that the merged bank's own draw did not pick, and each changes the rows that a
+lookup returns. ``test=merge`` missed them because it holds every queue in place while requests arrive, and because
+the lanes and directions of its folds are drawn at random:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it does
+     - why ``test=merge`` missed it
+   * - 21, the lane compare of the opposite-direction check inverted, branch 0 against entry 11 of table 3 half 0
+     - branch 0 folds into entry 11 when it meets the other direction on the entry's lane, and takes an entry of its
+       own when both the lane and the direction differ
+     - branch 0 met entry 11 once in that half, as a fold whose direction was drawn equal to the entry's. Opposite
+       requests on one lane came only from branch 1, at entries 4, 8, 12 and 16
+   * - 25, ``update_taken[1]`` stuck at 1 in that check, branch 1 against entry 5 of table 7 half 1
+     - a not-taken branch 1 request folds into entry 5 against a taken request on its lane, and no longer folds into
+       it when the entry holds a not-taken request there
+     - branch 1 met entry 5 twice in that half, both times as a fold on a lane drawn at random, and the mutant acts
+       only when the lanes are equal and branch 1 is not taken
+   * - 22, the two-push term of ``shift_load`` inverted at entry 15 of table 4 half 1
+     - when a lookup takes an entry from a queue of 15 and a pair makes two new entries in that cycle, entry 15 does
+       not load, so the younger request is never written and its credit never returns
+     - no entry left a queue while requests arrived
+
+``test=merge`` now ends with two kinds of round in each phase, written from the fold rule and the queue rules of the
+specification (section Merged revision) and the ordering rule of the interface:
+
+- Four opposite rounds. The 20 requests of one word alternate in direction on one lane, so each meets the youngest
+  entry of its word holding the other direction on that lane and must take an entry of its own, one position higher
+  each time. The rounds turn which branch and which direction meet each of entries 0 to 18, on a lane and on its
+  complement. Lookups in consecutive cycles then take the 20 entries one at a time, and every row is compared with the
+  bench's model of the fold rule, as in the earlier rounds.
+- One shift round. A branch alone, then 18 pairs of new words, 10 cycles apart. Each pair reaches its half in the
+  cycle in which a lookup takes the head, so the queue shifts as both requests take entries and the younger one lands at
+  entry 1 for the first pair and at entry 18 for the last. The weight image of every word is read back afterwards. A
+  scratch copy of the bench that printed the queue of table 0 saw every pair arrive with a shift and 1 to 18 entries
+  queued, in both halves.
+
+The draw on the new bench fails each of the three in ``test=merge``:
+
+.. code-block:: text
+
+   21  ERROR cycle 10374: merge: phase 1, opposite requests on lane 6, entry 0 met by branch 1, lookup 13 of word 76,
+       table 3 half 0: 0001000000000000, expected 0000000000000000 (folds at)
+   22  ERROR cycle 10734: tag bfcc table 4 row 35: weights 0000ff0000000000, expected 0100ff0000000000
+   25  ERROR cycle 9405: merge: phase 0, opposite requests on lane 1, entry 0 met by branch 0, lookup 7 of word 112,
+       table 7 half 1: fe00feff00000100, expected fe00feff00000000 (folds at)
+
+The other two survivors are reset terms of clock-gate enables, as in the base top's draw above, and change no port.
+A core reset in mid-traffic followed by the first access is already a case of ``test=core_reset`` (lookups offered in
+every cycle across the release, and a one-cycle reset during discards), and both mutants survive it:
+
+- 91, the reset term of ``u_index.u_lookup_gate`` stuck at 1. ``lookup_req_tag`` and ``lookup_req_row`` load in
+  every cycle instead of with an accepted record or in reset, so they differ only until the next accepted record.
+  The request registers beside the banks load only with ``lookup_req_valid`` or in reset, and their reset is a copy
+  of the index unit's taken at the same edge, so only a reset that lasts one cycle there can leave them with a
+  different row, until the first lookup. A bank uses that row without the valid bit only in ``half_select``, and the
+  top's pin registers load ``rows_weight`` and ``rows_tag`` only with ``valid_e3``, a cycle after a request row loaded
+  with its valid. The first lookup after the reset loads the same row and tag in both versions.
+- 103, the reset term of ``u_forward_gate`` inverted in table 7 half 1. ``forward_row`` then loads in every cycle out
+  of reset, and in reset only while an operation is in its write cycle. The half reads it only when
+  ``forward_select`` is 1 in a write cycle, which needs an operation in its write cycle in the cycle before, and at
+  that edge both versions load it. The first operation after a reset reads the SRAM, because ``rmw_valid`` was 0 in
+  its read cycle, and the sweep writes 0 whatever the source row.
+
+A scratch testbench ran signoff's mutated netlist of release run 2, whose merged RTL is that of ``b49251f``, beside
+the unmutated RTL for 300,000 cycles of random traffic (lookups in 0 to 100% of cycles, from a pool of up to eight
+blocks or at random, up to four retires a cycle of recent records, AHB reads) with 184 core resets of 1 to 12 cycles,
+94 of them one cycle long. ``lookup_ready`` rose 171 times, 91 of them with a lookup offered in the first cycle. The
+scratch bench compared every output of the top at each falling edge of either clock, and table 7 half 1 forwarded a
+row to 27,981 writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - top outputs that differ
+   * - no mutant
+     - 0
+   * - 91
+     - 0
+   * - 103
+     - 0
+   * - 0, ``add_first_valid`` inverted in the shift of entry 11 of a queue of ``u_bank3``, a fault that must show
+     - 2,231 cycles, the first in cycle 33,126
+
+Figures of the draws and benches, each on ``b49251f``, the commit that added the rounds, with every mutant of the
+draw the same as in release run 2. The bench times are the sums of the runs' wall times, on a machine shared with a
+release build, so they move by a few seconds between runs of the same bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - over all modules
+     - in control logic
+     - bench, 12 runs
+   * - merged top, release run 2 (``65d658a``)
+     - 27 of 30
+     - 18 of 20
+     - 27.9 s, ``test=merge`` 9,254 cycles
+   * - merged top, ``signoff run signoff/bpu_top-merged.toml --only lock,design,bench,coverage,mutants --out
+       /var/cache/penafiel/mut/top-merged -j 3``
+     - 30 of 30
+     - 18 of 20
+     - 26.8 s, ``test=merge`` 10,748 cycles
+   * - merged bank, release run 2
+     - 28 of 30
+     - 19 of 20
+     - 29.2 s
+   * - merged bank, ``signoff run signoff/bpu_bank-merged.toml`` with the same options
+     - 28 of 30
+     - 19 of 20
+     - 29.5 s
+   * - base top, release run 2
+     - 29 of 30
+     - 17 of 20
+     - 20.9 s, ``test=merge`` 9,254 cycles
+   * - base top, ``signoff run signoff/bpu_top.toml`` with the same options
+     - 29 of 30
+     - 17 of 20
+     - 21.5 s, ``test=merge`` 10,748 cycles
+
+Every run of those draws passed its bench and coverage (400 of 400 lines and 166 of 166 branches at the merged top),
+and the survivors of the merged bank (7, 25, 94) and of the base top (22, 91, 102, 103) are the ones argued above. The
+bench alone (``--only lock,design,bench``) passes on ``b49251f`` at both revisions of the top and the bank, in 20.5 s
+of run time at the base top, 19.3 s at the base bank, 32.6 s at the merged top and 31.0 s at the merged bank, and
+``make merged-bench`` passes with the model's 20 worked sequences. ``test=merge`` grows by 1,494 cycles, about 0.5 s.
+The index unit's bench, which is the same bench at ``dut.u_index``, and the draws of the index unit and the base bank
+were not run again.
+
+Weaknesses that stay:
+
+- The opposite rounds check only requests that must not fold at each position. Requests that must fold (the other
+  direction on another lane, or the same direction on the entry's lane) still meet each position once or twice a
+  half in the sweep, with the lanes and directions drawn at random, so a fault that acts only on one of those cases at
+  one entry can survive.
+- The shift round moves the queue by a lookup only. A pair that meets a shift by the head's own read or by a discard
+  is not placed at every position.
