@@ -58,12 +58,16 @@ foreach lib $libs {
     if {$count == 0} {
       fail "no clock gate arc to mend in $lib"
     }
-    set lib $out_dir/liberty/[file tail $lib]
+    # Name the copy after this session, since flat timing and the clock check can run side by side on one folder
+    set lib $out_dir/liberty/[file rootname [file tail $lib]]_[pid].lib
     set channel [open $lib w]
     puts -nonewline $channel $text
     close $channel
+    read_liberty $lib
+    file delete $lib
+  } else {
+    read_liberty $lib
   }
-  read_liberty $lib
 }
 puts "Read [llength $libs] libraries for $corner"
 
