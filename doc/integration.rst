@@ -115,7 +115,7 @@ Clock and reset
 
 ``clk`` enters at the south-west corner and should come from the core's clock spine. The specification gives at most
 600 ps of insertion delay from the ``clk`` pin to any register or SRAM clock pin and at most 100 ps of skew across the
-whole hierarchy, so that you can balance fetch's tree to the block. Release run 2 (runs/release-2) measured, flat
+whole hierarchy, so that you can balance fetch's tree to the block. Release run 3 (runs/release-3) measured, flat
 from the pin over the routed hierarchy (``make clock-skew``):
 
 .. list-table::
@@ -278,9 +278,8 @@ Known limits
 
 - A core reset that the synchronizer holds for one cycle only can leave a table half with one credit more than its
   queue has entries (design review DR-26, open). Hold ``rst_n`` low for at least three ``clk`` cycles.
-- The merged revision signs off as the base does, open only on the die-area goal, but its hand-off views were not
-  built in release run 2 (runs/release-2); build them with ``make signoff`` or the merged ``make handoff`` step before
-  integrating it. Its worst hold at FF is +5.8 ps, on a scan link between two banks.
+- The merged revision signs off as the base does, open only on the die-area goal. Its worst hold at FF is +5.0 ps
+  (release run 3), on a scan link between two banks.
 - Timing arcs through the SRAMs rest on the kit's typical-only SRAM view, and the SRAM itself is the kit's
   ``fakeregfile_128x64``, a placeholder with no silicon behind it.
 - ``top.sdc`` takes the mean register clock arrival from a helper of the sign-off tool on this machine (Hand-off

@@ -404,6 +404,61 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 0
      - 125,209 die
      - 
+   * - :doc:`release-3`
+     - ``2876513``
+     - ``bpu_index``, ``make signoff`` of release 1.0
+     - sign-off, PASS
+     - +38.8
+     - 0
+     - +11.5 at FF
+     - 0
+     - 0
+     - 6,823 die, 14,215 cells
+     - 52.9% placed
+   * - :doc:`release-3`
+     - ``2876513``
+     - ``bpu_bank``
+     - sign-off, OPEN (goals: die area)
+     - +145.7
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 13,605 die, 23,278 cells
+     - 38.9% placed
+   * - :doc:`release-3`
+     - ``2876513``
+     - ``bpu_top``
+     - sign-off, OPEN (goals: die area; levels)
+     - +68.1
+     - 0
+     - +19.3 at FF
+     - 0
+     - 0
+     - 125,209 die
+     - 
+   * - :doc:`release-3`
+     - ``2876513``
+     - ``bpu_bank-merged``
+     - sign-off, OPEN (goals: die area)
+     - +6.6
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 13,605 die, 39,185 cells
+     - 55.1% placed
+   * - :doc:`release-3`
+     - ``2876513``
+     - ``bpu_top-merged``
+     - sign-off, OPEN (goals: die area; levels)
+     - +87.4
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 125,209 die
+     - 
 
 .. toctree::
    :hidden:
@@ -423,3 +478,4 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    top-clock-1
    merged-1
    release-2
+   release-3

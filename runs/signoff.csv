@@ -78,11 +78,11 @@ bpu_top-merged,core_area_um2,123593
 bpu_top-merged,die_area_um2,125209
 bpu_top-merged,excepted_endpoints,324
 bpu_top-merged,exceptions,17
-bpu_top-merged,hold_slack_ns,0.005821
+bpu_top-merged,hold_slack_ns,0.005043
 bpu_top-merged,max_delays_ns,1.25
 bpu_top-merged,period_ns,1.25
-bpu_top-merged,power_mw,293.034
+bpu_top-merged,power_mw,293.032
 bpu_top-merged,setup_slack_ns,0.087411
 bpu_top-merged,synth_cells,5197
 bpu_top-merged,timed_endpoints,15462
-bpu_top-merged,wire_length_um,278465
+bpu_top-merged,wire_length_um,278461

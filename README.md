@@ -4,25 +4,26 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Release run 2 (runs/release-2) built both revisions at every level with `make signoff` from a clean checkout of `65d658a` and an empty `build/`, from the frozen RTL of `701bb6d` (and `eco/merge.patch` for the merged revision) to GDS, ECO stages included. Two of its steps were repeated by hand on the same databases, and the merged hand-off views were not built (see the record).
+The design is not signed off. Release 1.0 is the annotated tag `v1.0`, built by release run 3 (runs/release-3): `make signoff` from a clean checkout of `2876513` with an empty `build/`, from the frozen RTL of `701bb6d` (and `eco/merge.patch` for the merged revision) to GDS, ECO stages included, with the own checks and the hand-off views of both revisions. The run was started once more in the same clone and build folder after its first shell was stopped, and its merged clock check at SS, which failed on a Liberty copy that two checks shared, ran again by hand after the fix in `5421c90` (see the record). The commits after `2876513` up to the tag change that check's script, the run records and the documents.
 
-- `bpu_index` is signed off: `SIGNOFF PASS`, 28 checks.
+- `bpu_index` is signed off: `SIGNOFF PASS`, 28 checks, and `--release` passes with 29.
 - `bpu_bank` is `SIGNOFF OPEN`: 27 checks pass, and `goals` is open on the die area. The full update-merging rule needs a 116.64 um square bank, in which the merged bank places at 55.1% and the base at 38.9%.
 - `bpu_top` is `SIGNOFF OPEN`: 27 checks pass, and `goals` (die area) and `levels` (the bank is open) are open. Clock insertion across the hierarchy is 569.8 ps at SS with 79.0 ps of skew, and flat timing passes in both modes at both corners.
 - `bpu_bank-merged` is `SIGNOFF OPEN`: 28 checks pass, and `goals` is open on the die area alone; its loop training rate is 1,937.8 per 1,000 cycles.
-- `bpu_top-merged` is `SIGNOFF OPEN`: 28 checks pass, and `goals` (die area) and `levels` (the merged bank is open) are open. Its clock slew and gate-level misses of runs/merged-1 are mended; clock insertion is 566.0 ps at SS with 86.6 ps of skew, and flat timing passes in both modes at both corners. Its macro placement and power grid equal the base's (`make merged-frozen`).
+- `bpu_top-merged` is `SIGNOFF OPEN`: 28 checks pass, and `goals` (die area) and `levels` (the merged bank is open) are open. Clock insertion is 566.0 ps at SS with 86.6 ps of skew, flat timing passes in both modes at both corners, and its macro placement and power grid equal the base's (`make merged-frozen`).
+- `signoff run --release` fails at every level but the index unit, on the same open items and nothing else.
 - Own checks pass but for the base bank's utilization (38.9% against 49 to 51%, for the shared outline) and the merged hierarchy's cell count (164,137 against about 108,000).
 
-Each miss stands in `signoff/pending` with its figure and cause. Release 1.0 is not marked: the merged revision's hand-off views are not built yet and the tops have no `--release` run. The die-area goals of the bank and the top cannot be met with the outline that the full merge rule needs, so no level but the index unit can give `SIGNOFF PASS`; a release will go on from these databases, marked as not signed off.
+Each miss stands in `signoff/pending` with its figure and cause. The die-area goals of the bank and the top cannot be met with the outline that the full merge rule needs, so no level but the index unit can give `SIGNOFF PASS`, and release 1.0 is delivered from these databases as not signed off.
 
 ## Targets
 
-Figures come from release run 2 (`make signoff` at `65d658a`, runs/release-2) unless they name another run.
+Figures come from release run 3 (`make signoff` at `2876513`, runs/release-3) unless they name another run. Every base figure and every partition figure equals release run 2's.
 
 | target | specification | base | merged |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +145.7 ps, index +38.8 ps, top +68.1 ps in sign-off; flat +41.0 ps | bank +6.6 ps (a port budget into the fold logic), forwarding loop +261.7 ps, fold +317.9 ps from registers (flow extraction); top +87.4 ps in sign-off; flat +41.0 ps |
-| hold at SS and FF, 10 ps uncertainty | met | bank +5.2 ps, index +11.5 ps, top +19.3 ps at FF in sign-off; flat +5.2 ps at FF | bank +9.5 ps at FF in sign-off; top +5.8 ps at FF in sign-off (a scan link between banks); flat +5.8 ps at FF |
+| hold at SS and FF, 10 ps uncertainty | met | bank +5.2 ps, index +11.5 ps, top +19.3 ps at FF in sign-off; flat +5.2 ps at FF | bank +9.5 ps at FF in sign-off; top +5.0 ps at FF in sign-off (a scan link between banks); flat +5.0 ps at FF |
 | lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | 5 (same bench on the merged copy) |
 | trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | 1,996.0 |
 | trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 | 1,132.7 |
@@ -36,7 +37,7 @@ Figures come from release run 2 (`make signoff` at `65d658a`, runs/release-2) un
 | bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 38.9% as placed | the base's, 55.1% as placed |
 | index outline | 3:2 at 53% | 101.09 x 67.50 um, 52.9% as placed | the base's index unit |
 | routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; every level passes `drc` | bank and top 0 router violations; bank passes `drc`; top passes `drc` |
-| mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 | bank 28/30 and 19/20; top 27/30 and 18/20 (three survivors in the fold logic have no better test yet) |
+| mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 | bank 28/30 and 19/20; top 30/30 and 18/20 |
 
 ## Outlines
 
@@ -66,7 +67,7 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make merged-signoff` | the merged revision's sign-off runs (`signoff/bpu_bank-merged.toml`, `signoff/bpu_top-merged.toml`), the comparison of its macro placement and power grid with the base (`make merged-frozen`), and its targets, flat timing and clock tree |
 | `scripts/check_xprop.sh` | four-state simulation in Icarus: no control output unknown after reset |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
-| `make -j5 signoff NUM_CORES=5 SIGNOFF_CORES=6` | both revisions at every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks and the hand-off views of both revisions (`SIGNOFF_REVISIONS=base` leaves the merged one out); release run 2 took about five hours on 15 cores, and the target fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
+| `make -j5 signoff NUM_CORES=5 SIGNOFF_CORES=6` | both revisions at every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks and the hand-off views of both revisions (`SIGNOFF_REVISIONS=base` leaves the merged one out); release run 3 took about five and a half hours on 15 cores, and the target fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
 | `make merged-rmw-paths` | the worst setup path at SS of each read-modify-write and fold region of the merged bank, from its routed database |
 
 Results go to `build/`, which is not committed.
@@ -90,10 +91,10 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-- The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`, with rows for the merged configurations too. They are why no level but the index unit gives `SIGNOFF PASS`, and why release 1.0 is not marked.
+- The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`, with rows for the merged configurations too. They are why no level but the index unit gives `SIGNOFF PASS`, and why release 1.0 is not signed off.
 - The merged hierarchy places 164,137 cells against about 108,000: the full merge rule costs about 15,500 cells a bank, where the specification estimates 2,200.
-- `signoff run --release` (release run 2): `bpu_index` passes (29 checks); `bpu_bank` and `bpu_bank-merged` fail on their open die-area goals, since `--release` allows nothing open; the tops were not run (over an hour each), and would fail on the same goal. The merged revision's hand-off views were not built in release run 2 (runs/release-2, "Not run or not finished").
+- `signoff run --release` (release run 3): `bpu_index` passes (29 checks); `bpu_bank`, `bpu_top`, `bpu_bank-merged` and `bpu_top-merged` fail on their open die-area goals, and the tops on `levels` too, since `--release` allows nothing open.
 - A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). The fix changes the frozen RTL and is not made. The integration notes ask for `rst_n` low for at least three cycles.
-- The merged top's ECO stage could not lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.8 ps at FF, a scan input of `g_bank[1]`): its repair rounds changed nothing after the first, and its second repair pass cost about 15 minutes for no gain. Sign-off reads hold as passing. The stage does not yet stop a pass that changes nothing.
+- The merged top's ECO stage could not lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`): its repair rounds changed nothing after the first, and its second repair pass cost about 15 minutes for no gain. Sign-off reads hold as passing. The stage does not yet stop a pass that changes nothing.
 - Partition detailed routing is slow (the bank 4,672 s, the merged bank 6,492 s at five threads). Release run 2 traced it to M2 pin access in densely packed rows, not to global congestion; the placement density and layer settings that would test this have not been run (runs/release-2, "Detailed routing time").
-- `vars.tcl` records the thread count (`OPENROAD_ARGS`), and every stage after synthesis hashes `vars.tcl`, while `vars.tcl` itself is rebuilt only when its settings change. A run at another `NUM_CORES` after `vars.tcl` was rebuilt for any reason then redoes every level from the floorplan (seen in release run 2 while the merged hand-off step was repeated). The thread count should leave `vars.tcl` out; not yet changed.
+- `vars.tcl` records the thread count (`OPENROAD_ARGS`), and every stage after synthesis hashes `vars.tcl`, while `vars.tcl` itself is rebuilt only when its settings change. A run at another `NUM_CORES` after `vars.tcl` was rebuilt for any reason then redoes every level from the floorplan (seen in release run 2 while the merged hand-off step was repeated by hand). The thread count should leave `vars.tcl` out; not yet changed.
