@@ -81,17 +81,25 @@ Verdicts
      - 30/30, 18/20
 
 Every figure of the partitions and of the base top in ``report.json`` equals release run 2's but the bench's run time,
-and the worst paths are the same (runs/release-2 lists them). The merged top's setup path is the same (``u_index`` to ``scan_out[8]``, +87.4 ps), and
-its worst hold at FF is the same scan link, ``g_bank[0].rows[255]`` to ``g_bank[1].rows[0]``, at +5.0 ps against
-+5.8 ps. Its other figures moved by less than 0.1%.
+and the worst paths are the same (runs/release-2 lists them). The merged top's worst paths are the same as there, and
+its hold at FF is +5.0 ps against +5.8 ps. Its other figures moved by less than 0.1%. From its sign-off reports:
+
+.. code-block:: text
+
+   setup func SS  Startpoint: u_index (rising edge-triggered flip-flop clocked by clk)
+                  Endpoint: scan_out[8] (output port clocked by clk)
+                  1.0977 data required time, -1.0102 data arrival time, 0.0874 slack (MET)
+   hold  func FF  Startpoint: g_bank[0].rows[255]$_DFF_P_
+                  Endpoint: g_bank[1].rows[0]$_DFF_P_
+                  0.3072 data arrival time, -0.3021 data required time, 0.0050 slack (MET)
 
 .. image:: img/release-3-merged-top.png
    :width: 700
 
 The merged top's mutant draw, the same 50 mutants as in release run 2, now catches 30 of 30 and 18 of 20: the bench
 cases of ``b49251f`` catch survivors 21, 22 and 25. Its survivors 91 and 103, and those of the other levels, are the
-ones that runs/own-checks shows to change no port. ``drc`` is clean at both tops (the merged top in 3,004 s at six
-jobs).
+ones that runs/own-checks shows to change no port. ``drc`` is clean at both tops (2,783 s for the base top and 3,004 s
+for the merged top, at six jobs).
 
 Every open item is a row of ``signoff/pending``: the die-area goal of each level but the index unit, whose outline
 grew for the full merge rule (review row DR-24), and the top's ``levels``, which follows the bank's OPEN verdict.
@@ -188,7 +196,7 @@ Not run or open
 - The merged top's ECO stage leaves hold at FF at +5.0 ps on its worst path, under the top's own 10 ps floor. Sign-off
   and flat timing read it as passing.
 - DR-26 stays open (frozen RTL), and the integration notes ask for ``rst_n`` low for at least three cycles.
-- Detailed routing of the partitions is still most of the run (the merged bank's started at 17:50 and ended at 19:53,
-  beside the base bank's and the index unit's), and ``vars.tcl`` still carries the thread count.
+- Detailed routing of the partitions is still most of the run (the merged bank's took about two hours beside the base
+  bank's and the index unit's), and ``vars.tcl`` still carries the thread count.
 - The merged bench cases of ``b49251f`` cover requests that must not fold at every queue position, and shifts by a
   lookup only (runs/own-checks, "Merged top survivors").

@@ -95,6 +95,6 @@ Results go to `build/`, which is not committed.
 - The merged hierarchy places 164,137 cells against about 108,000: the full merge rule costs about 15,500 cells a bank, where the specification estimates 2,200.
 - `signoff run --release` (release run 3): `bpu_index` passes (29 checks); `bpu_bank`, `bpu_top`, `bpu_bank-merged` and `bpu_top-merged` fail on their open die-area goals, and the tops on `levels` too, since `--release` allows nothing open.
 - A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). The fix changes the frozen RTL and is not made. The integration notes ask for `rst_n` low for at least three cycles.
-- The merged top's ECO stage could not lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`): its repair rounds changed nothing after the first, and its second repair pass cost about 15 minutes for no gain. Sign-off reads hold as passing. The stage does not yet stop a pass that changes nothing.
+- The merged top's ECO stage could not lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`): its repair rounds changed nothing after the first, and in release run 2 its second repair pass cost about 15 minutes for no gain. Sign-off reads hold as passing. The stage does not yet stop a pass that changes nothing.
 - Partition detailed routing is slow (the bank 4,672 s, the merged bank 6,492 s at five threads). Release run 2 traced it to M2 pin access in densely packed rows, not to global congestion; the placement density and layer settings that would test this have not been run (runs/release-2, "Detailed routing time").
 - `vars.tcl` records the thread count (`OPENROAD_ARGS`), and every stage after synthesis hashes `vars.tcl`, while `vars.tcl` itself is rebuilt only when its settings change. A run at another `NUM_CORES` after `vars.tcl` was rebuilt for any reason then redoes every level from the floorplan (seen in release run 2 while the merged hand-off step was repeated by hand). The thread count should leave `vars.tcl` out; not yet changed.
