@@ -28,8 +28,21 @@ set targets [dict create \
   bpu_index [dict create aspect {1.5 0.03} srams 6 estimate 19000 utilization {52 54}]]
 set slvt_limit 28.0
 set channel_limit 12.0
-set planned_cells 108000
 set cell_tolerance 0.10
+
+# Plan the hierarchy's cells. The merged revision's plan is the specification's corrected one ("Sizes and margins",
+# Merged revision): the base's 108,000 plus the update merging that each bank places, measured in release run 3
+# rather than the requirements' estimate of 2,200.
+set base_planned_cells 108000
+set merged_bank_cells 15490
+if {$revision eq "base"} {
+  set planned_cells $base_planned_cells
+  set plan_source "the specification's figure for the base"
+} else {
+  set planned_cells [expr {$base_planned_cells + 4 * $merged_bank_cells}]
+  set plan_source "the base's $base_planned_cells and 4 x $merged_bank_cells for merging (specification, \"Sizes and margins\", Merged revision)"
+}
+puts "Planned cells: $planned_cells, $plan_source"
 
 # Pick each level's database
 switch $stage {
@@ -247,6 +260,7 @@ set channel [open $report_file w]
 puts $channel "Targets of the hierarchy from [expr {$stage eq "placed" ? "the placed databases (3_place.odb)" : "the final databases (6_final.odb)"}], $revision revision"
 puts $channel "Cells: one top, one index unit and four banks, without taps, fill, decaps, scan tie placeholders and SRAMs"
 puts $channel "Utilization: cells and SRAMs over the core, without taps, fill and decaps"
+puts $channel "Planned cells: $planned_cells, $plan_source"
 puts $channel ""
 puts $channel [format "%-26s %-10s %14s %16s  %s" target level value limit verdict]
 puts $channel [join $rows \n]

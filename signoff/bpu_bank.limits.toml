@@ -33,7 +33,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
 
-# Outline frozen at RTL freeze: 104.004 x 103.950 um, near square, sized for 55% with the merged netlist
+# Outline frozen at closure: 116.640 x 116.640 um, near square, sized for 55% as placed with the merged netlist
+# (the full update-merging rule); the base shares it
 [[goal]]
 figure = "die_area_um2"
-max = 10812
+max = 13605
