@@ -95,3 +95,9 @@ merged-signoff:
 .PHONY: merged-rmw-paths
 merged-rmw-paths:
 	LEVEL=bpu_bank LEVEL_DIR=$(MERGED_DIR)/bpu_bank $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/rmw_paths.tcl
+
+# Cells that update merging adds to a queue, a table half and a bank, mapped at the slow corner, for the merged
+# revision's planned size in the specification
+.PHONY: merged-size
+merged-size: merged-rtl
+	scripts/merged_size.sh $(RTL_DIR) $(MERGED_DIR)/rtl $(MERGED_DIR)/size

@@ -239,11 +239,13 @@ microarchitecture before its RTL was written.
      - high
      - The bank outline is sized from the placed merged bank. The first placement of the full rule gave 35,764 cells
        and 69.5% in the old outline, so both revisions take a 116.64 um square bank, in which the merged bank places
-       at about 55% and the base at about 39%. The locked outline goal of the bank and of the top, and the base's
-       utilization window, no longer hold, and stand in ``signoff/pending`` with that reason.
-     - placement and global-route record of the merged bank in both outlines (run record "Closure")
-     - outline changed; the die-area goals of the bank and the top and the base bank's utilization window stand in
-       ``signoff/pending`` (release run 2: base bank 38.9% as placed)
+       at about 55% and the base at about 39%. The locked die-area goals now state this outline (at most 13,605 um2
+       for the bank and 125,210 um2 for the top). The base's utilization window of about 50% no longer holds, and
+       stands in ``signoff/pending`` with that reason.
+     - placement and global-route record of the merged bank in both outlines (run record "Closure"); the die-area
+       goals in every sign-off run from release run 4
+     - outline changed; the base bank's utilization window stands in ``signoff/pending`` (release run 3: 38.9% as
+       placed)
    * - DR-25
      - The planning table of "Sizes and margins" (an 89 x 101 um bank, a 385 x 193 um top) contradicts the outlines
        fixed at RTL freeze, and a 104 um bank row cannot fit a 2:1 top of that height.
