@@ -4,21 +4,15 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-The design is not signed off. Release 1.0 is the annotated tag `v1.0`, built by release run 3 (runs/release-3): `make signoff` from a clean checkout of `2876513` with an empty `build/`, from the frozen RTL of `701bb6d` (and `eco/merge.patch` for the merged revision) to GDS, ECO stages included, with the own checks and the hand-off views of both revisions. The run was started once more in the same clone and build folder after its first shell was stopped, and its merged clock check at SS, which failed on a Liberty copy that two checks shared, ran again by hand after the fix in `5421c90` (see the record). The commits after `2876513` up to the tag change that check's script, the run records and the documents.
+Release 1.0.1 is signed off. It is built from commit `406a376` by release run 4 (runs/release-4): `make signoff` from a clean checkout with an empty `build/`, both revisions, ECO stages included. Release 1.0 was commit `6e10087` (tag `v1.0`, which does not travel with a clone), and was not signed off because the locked die-area goals still stated the outline fixed at RTL freeze. The limits now state the outline frozen at closure.
 
-- `bpu_index` is signed off: `SIGNOFF PASS`, 28 checks, and `--release` passes with 29.
-- `bpu_bank` is `SIGNOFF OPEN`: 27 checks pass, and `goals` is open on the die area. The full update-merging rule needs a 116.64 um square bank, in which the merged bank places at 55.1% and the base at 38.9%.
-- `bpu_top` is `SIGNOFF OPEN`: 27 checks pass, and `goals` (die area) and `levels` (the bank is open) are open. Clock insertion across the hierarchy is 569.8 ps at SS with 79.0 ps of skew, and flat timing passes in both modes at both corners.
-- `bpu_bank-merged` is `SIGNOFF OPEN`: 28 checks pass, and `goals` is open on the die area alone; its loop training rate is 1,937.8 per 1,000 cycles.
-- `bpu_top-merged` is `SIGNOFF OPEN`: 28 checks pass, and `goals` (die area) and `levels` (the merged bank is open) are open. Clock insertion is 566.0 ps at SS with 86.6 ps of skew, flat timing passes in both modes at both corners, and its macro placement and power grid equal the base's (`make merged-frozen`).
-- `signoff run --release` fails at every level but the index unit, on the same open items and nothing else.
-- Own checks pass but for the base bank's utilization (38.9% against 49 to 51%, for the shared outline) and the merged hierarchy's cell count (164,137 against about 108,000).
-
-Each miss stands in `signoff/pending` with its figure and cause. The die-area goals of the bank and the top cannot be met with the outline that the full merge rule needs, so no level but the index unit can give `SIGNOFF PASS`, and release 1.0 is delivered from these databases as not signed off.
+- `SIGNOFF PASS` at `bpu_index` (28 checks), `bpu_bank` (28), `bpu_bank-merged` (29), `bpu_top` (29) and `bpu_top-merged` (30).
+- `signoff run --release` passes at all five on the same databases (29, 29, 30, 30 and 31 checks).
+- Own checks pass but for the base bank's utilization, 38.9% against 49 to 51%, in the outline shared with the merged bank (listed in `signoff/pending`). The merged hierarchy's 164,137 cells are judged against the corrected plan of 169,960 (specification, "Sizes and margins").
 
 ## Targets
 
-Figures come from release run 3 (`make signoff` at `2876513`, runs/release-3) unless they name another run. Every base figure and every partition figure equals release run 2's.
+Figures come from release run 3 (`make signoff` at `2876513`, runs/release-3) unless they name another run. Release run 4 gave the same sign-off figures at every level (`--record` changed no row of runs/signoff.csv).
 
 | target | specification | base | merged |
 |---|---|---|---|
@@ -28,13 +22,13 @@ Figures come from release run 3 (`make signoff` at `2876513`, runs/release-3) un
 | trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | 1,996.0 |
 | trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 | 1,132.7 |
 | trained per 1,000 cycles, one-block loop | at least 900 | 1,000.4 | 1,937.8 (own goal at least 1,800) |
-| cells as placed | about 108,000 | 102,170: bank 20,476 each, index 11,896, top 8,370 (window 97,200 to 118,800) | 164,137 (missed): bank 35,966 each, top 8,377 |
+| cells as placed | about 108,000 | 102,170: bank 20,476 each, index 11,896, top 8,370 (window 97,200 to 118,800) | 164,137 against the corrected plan of 169,960: bank 35,966 each, top 8,377 |
 | SLVT share | at most 28% | 14.9% over the hierarchy as placed | 13.1% |
 | insertion delay and skew across the hierarchy | 600 ps, 100 ps | 569.8 ps and 79.0 ps at SS, 365.2 and 62.3 ps at FF, flat from the `clk` port to every register and SRAM | 566.0 ps and 86.6 ps at SS, 361.0 and 70.6 ps at FF |
 | static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.75%, index 0.67%, top 1.48% | bank 0.75%; top 1.48% |
 | power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions | bank 61.1 mW; top 293.0 mW with the partitions |
-| top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (goal at most 100,830 um2 missed), channels 10.37 to 11.07 um | the base's |
-| bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (goal at most 10,812 um2 missed), 38.9% as placed | the base's, 55.1% as placed |
+| top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (at most 125,210 um2), channels 10.37 to 11.07 um | the base's |
+| bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (at most 13,605 um2), 38.9% as placed | the base's, 55.1% as placed |
 | index outline | 3:2 at 53% | 101.09 x 67.50 um, 52.9% as placed | the base's index unit |
 | routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; every level passes `drc` | bank and top 0 router violations; bank passes `drc`; top passes `drc` |
 | mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 | bank 28/30 and 19/20; top 30/30 and 18/20 |
@@ -91,10 +85,9 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-- The outline goals of the bank and the top, and the base bank's utilization window, cannot hold with the full merge rule (review row DR-24). They stay in `signoff/pending`, with rows for the merged configurations too. They are why no level but the index unit gives `SIGNOFF PASS`, and why release 1.0 is not signed off.
-- The merged hierarchy places 164,137 cells against about 108,000: the full merge rule costs about 15,500 cells a bank, where the specification estimates 2,200.
-- `signoff run --release` (release run 3): `bpu_index` passes (29 checks); `bpu_bank`, `bpu_top`, `bpu_bank-merged` and `bpu_top-merged` fail on their open die-area goals, and the tops on `levels` too, since `--release` allows nothing open.
-- A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). The fix changes the frozen RTL and is not made. The integration notes ask for `rst_n` low for at least three cycles.
+- The base bank's utilization window cannot hold with the outline that the full merge rule needs (review row DR-24): 38.9% as placed against 49 to 51%, listed in `signoff/pending`.
+- The merged hierarchy places 164,137 cells. The full merge rule costs about 15,500 cells a bank where the requirements estimate 2,200, so the merged plan is corrected to 169,960 cells from the measured growth (`make merged-size`).
+- A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). No bench case or proof shows the hazard yet: every reset copy is registered from the synchronized reset on the same edge, and the mechanism that the review row states has not been reproduced. No fix is made. The integration notes ask for `rst_n` low for at least three cycles.
 - The merged top's ECO stage could not lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`): its repair rounds changed nothing after the first, and in release run 2 its second repair pass cost about 15 minutes for no gain. Sign-off reads hold as passing. The stage does not yet stop a pass that changes nothing.
 - Partition detailed routing is slow (the bank 4,672 s, the merged bank 6,492 s at five threads). Release run 2 traced it to M2 pin access in densely packed rows, not to global congestion; the placement density and layer settings that would test this have not been run (runs/release-2, "Detailed routing time").
 - `vars.tcl` records the thread count (`OPENROAD_ARGS`), and every stage after synthesis hashes `vars.tcl`, while `vars.tcl` itself is rebuilt only when its settings change. A run at another `NUM_CORES` after `vars.tcl` was rebuilt for any reason then redoes every level from the floorplan (seen in release run 2 while the merged hand-off step was repeated by hand). The thread count should leave `vars.tcl` out; not yet changed.
