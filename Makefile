@@ -87,9 +87,13 @@ $(1)_orfs_make := MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 .PHONY: vars-$(1) synth-$(1) place-$(1) check-$(1) clean-$(1) $(addsuffix -$(1),$(STAGES))
 
+# The settings of ORFS's vars, without the thread count that it writes into OPENROAD_ARGS: every later stage hashes
+# this file, and a level built at one NUM_CORES is then not rebuilt at another. Each stage gets its thread count from
+# the command line.
 vars-$(1):
 	$$(call run_if_changed,$$($(1)_dir)/vars.tcl,$$($(1)_settings),$$($(1)_dir)/logs/0_vars.log,\
-	  rm -f $$($(1)_orfs)/objects/asap7/$(1)/base/vars.* && $$($(1)_orfs_make) vars && cp $$($(1)_orfs)/objects/asap7/$(1)/base/vars.tcl $$($(1)_dir)/vars.tcl && \
+	  rm -f $$($(1)_orfs)/objects/asap7/$(1)/base/vars.* && $$($(1)_orfs_make) vars && \
+	  sed 's/ -threads [0-9][0-9]*//' $$($(1)_orfs)/objects/asap7/$(1)/base/vars.tcl > $$($(1)_dir)/vars.tcl && \
 	  $$($(1)_orfs_make) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p' > $$($(1)_dir)/rtl_files.txt)
 
 synth-$(1): vars-$(1) $(addprefix views-,$(filter-out $(REUSED_PARTITIONS),$($(1)_partitions)))
