@@ -167,6 +167,22 @@ proc misses {figures} {
     [dict get $figures "slew misses"] > 0 || [dict get $figures "capacitance misses"] > 0}
 }
 
+# Whether the figures after a step improve one that missed before it, by more than 0.1 ps or one miss
+proc gains {before after} {
+  global hold_floor
+  foreach {name floor} [list "setup slow" 0 "setup fast" 0 "hold slow" $hold_floor "hold fast" $hold_floor] {
+    if {[dict get $before $name] < $floor && [dict get $after $name] > [dict get $before $name] + 0.1} {
+      return 1
+    }
+  }
+  foreach name {"slew misses" "capacitance misses"} {
+    if {[dict get $after $name] < [dict get $before $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Repair setup, hold, slew and capacitance on the extracted wires
 proc repair {} {
   global block scan_enable_port setup_margin hold_margin hold_buffers hold_floor extracted_pins
@@ -376,12 +392,27 @@ if {[llength [info procs eco_edits]] > 0} {
   }
 }
 
-# Repair while a miss is left, in two passes at most, each routed and extracted before the next is judged
+# Repair while a miss is left, in two passes at most, each routed and extracted before the next is judged.
+# A pass that changes no cell is not routed, and one that improves no missed figure once extracted is the last: in
+# release run 2 the merged top's second pass left its worst hold path where it was and took about 15 minutes.
 set current [eco_figures]
+set stopped ""
 while {[misses $current] && [llength [lsearch -all $passes repair*]] < 2} {
   set pass repair[expr {[llength [lsearch -all $passes repair*]] + 1}]
   puts "Pass $pass on the extracted wires"
+  set pass_start $current
   repair
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $old_cells [$inst getName]] || [dict get $old_cells [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr changed_cells
+    }
+  }
+  if {$changed_cells == 0 && [llength [$block getInsts]] == [dict size $old_cells]} {
+    set stopped "$pass changed no cell"
+    puts "Pass $pass changed no cell: nothing to route, and no further pass"
+    break
+  }
   route_changes
   write_db $level_dir/5_3_eco_$pass.odb
   extract_routes 5_3_eco_$pass.odb
@@ -389,6 +420,11 @@ while {[misses $current] && [llength [lsearch -all $passes repair*]] < 2} {
   set current [eco_figures]
   electrical_misses
   lappend passes $pass
+  if {![gains $pass_start $current]} {
+    set stopped "$pass moved no missed figure"
+    puts "Pass $pass moved no missed figure once extracted: no further pass"
+    break
+  }
 }
 if {[llength $passes] == 0} {
   puts "No edit and no setup, hold, slew or capacitance miss: the database is written unchanged"
@@ -401,6 +437,9 @@ set minutes [expr {([clock seconds] - $start) / 60.0}]
 set lines [list [format "%-26s %10s %10s" figure before after]]
 dict for {name value} $before {
   lappend lines [format "%-26s %10s %10s" $name $value [dict get $after $name]]
+}
+if {$stopped ne ""} {
+  lappend lines [format "%-26s %21s" "stopped" $stopped]
 }
 foreach {name value} [list "passes" [llength $passes] "cells inserted" $inserted "resizes" $resized "cells removed" $removed \
   "nets rerouted" $rerouted "routing violations" $violations] {
