@@ -87,13 +87,15 @@ $(1)_orfs_make := MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 .PHONY: vars-$(1) synth-$(1) place-$(1) check-$(1) clean-$(1) $(addsuffix -$(1),$(STAGES))
 
-# The settings of ORFS's vars, without the thread count that it writes into OPENROAD_ARGS: every later stage hashes
-# this file, and a level built at one NUM_CORES is then not rebuilt at another. Each stage gets its thread count from
-# the command line.
+# The settings of ORFS's vars, without the thread count that it writes into OPENROAD_ARGS, so that a level built at
+# one NUM_CORES is not rebuilt at another; each stage gets its thread count from the command line. Every later stage
+# hashes vars.key, the same settings with the build folder and the checkout named by placeholders, so that two builds
+# in other folders hash equal inputs alike.
 vars-$(1):
 	$$(call run_if_changed,$$($(1)_dir)/vars.tcl,$$($(1)_settings),$$($(1)_dir)/logs/0_vars.log,\
 	  rm -f $$($(1)_orfs)/objects/asap7/$(1)/base/vars.* && $$($(1)_orfs_make) vars && \
 	  sed 's/ -threads [0-9][0-9]*//' $$($(1)_orfs)/objects/asap7/$(1)/base/vars.tcl > $$($(1)_dir)/vars.tcl && \
+	  sed 's|$(abspath $(BUILD_DIR))|@BUILD@|g; s|$(CURDIR)|@SOURCE@|g' $$($(1)_dir)/vars.tcl > $$($(1)_dir)/vars.key && \
 	  $$($(1)_orfs_make) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p' > $$($(1)_dir)/rtl_files.txt)
 
 synth-$(1): vars-$(1) $(addprefix views-,$(filter-out $(REUSED_PARTITIONS),$($(1)_partitions)))
@@ -121,7 +123,7 @@ endef
 define stage_rule
 $(word $(2),$(STAGES))-$(1): $(word $(2),$(PREVIOUS))-$(1)
 	$$(call run_if_changed,$$($(1)_dir)/$(word $(2),$(RESULTS)),\
-	  $$($(1)_dir)/$(word $(2),$(INPUTS)) $$($(1)_dir)/vars.tcl $$($(1)_sdc) $$($(1)_layout) $$($(1)_views) \
+	  $$($(1)_dir)/$(word $(2),$(INPUTS)) $$($(1)_dir)/vars.key $$($(1)_sdc) $$($(1)_layout) $$($(1)_views) \
 	  flow/scripts/$(word $(2),$(STAGES)).tcl $$(wildcard flow/$(1)/$(word $(2),$(STAGES)).tcl),\
 	  $$($(1)_dir)/logs/$(basename $(word $(2),$(RESULTS))).log,\
 	  LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/$(word $(2),$(STAGES)).tcl)
@@ -134,7 +136,7 @@ define views_rule
 views-$(1): $(if $(filter place,$(VIEW_STAGE)),detail_place-$(1),final-$(1))
 	$$(call run_if_changed,$$($(1)_dir)/views/$(1).lef,\
 	  $(if $(filter place,$(VIEW_STAGE)),$$($(1)_dir)/3_place.odb,$$($(1)_dir)/6_final.odb $$($(1)_dir)/6_final.spef) \
-	  $$($(1)_dir)/vars.tcl $$($(1)_sdc) $$($(1)_layout) flow/scripts/views.tcl,\
+	  $$($(1)_dir)/vars.key $$($(1)_sdc) $$($(1)_layout) flow/scripts/views.tcl,\
 	  $$($(1)_dir)/logs/views.log,\
 	  for corner in fast typical slow; do \
 	    VIEW_STAGE=$(VIEW_STAGE) LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/views.tcl || exit 1; \
