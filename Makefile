@@ -171,17 +171,23 @@ bench_design = python3 -c 'import json, sys, functools; print(" ".join(functools
 BENCH_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell $(bench_design) files))
 BENCH_RUNS = $(shell $(bench_design) bench plusargs)
 
-.PHONY: bench
-bench:
-	python3 model/bpu_model.py --revision $(BENCH_REVISION) --rtl $(RTL_DIR) sequences
+# The queue check names signals inside the design, so a netlist bench is built with BENCH_DEFINES empty
+BENCH_DEFINES ?= +define+BPU_TB_QUEUE_CHECK
+
+.PHONY: bench bench-build bench-short-reset
+bench-build:
 	@mkdir -p $(BENCH_DIR)
 	@echo "Building the bench on $(RTL_DIR), log in $(BENCH_DIR)/build.log"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
 	  --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
-	  --x-assign unique --x-initial unique \
+	  --x-assign unique --x-initial unique $(BENCH_DEFINES) \
 	  --top-module bpu_tb --Mdir $(BENCH_DIR)/obj -o bench \
 	  tests/xcheck/icg_model.v sim/fakeregfile_128x64.sv $(BENCH_RTL) tb/bpu_tb.sv > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -20 $(BENCH_DIR)/build.log; echo "BENCH FAIL build on $(RTL_DIR)"; exit 1; }
+
+bench:
+	python3 model/bpu_model.py --revision $(BENCH_REVISION) --rtl $(RTL_DIR) sequences
+	@$(MAKE) --no-print-directory bench-build
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$${run#+}.log; \
@@ -196,6 +202,25 @@ bench:
 	  fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "BENCH PASS on $(RTL_DIR)"; else echo "BENCH FAIL on $(RTL_DIR)"; fi; \
+	exit $$failed
+
+# Short core resets alone, one-cycle and two-cycle pulses in runs and logs of their own, with the progress lines
+bench-short-reset: bench-build
+	@failed=0; \
+	for cycles in 1 2; do \
+	  log=$(BENCH_DIR)/short_reset_$${cycles}cycle.log; \
+	  start=$$(date +%s%3N); \
+	  timeout 300 $(BENCH_DIR)/obj/bench +verilator+seed+1 +test=short_reset +pulse_cycles=$$cycles +period_ns=1.25 \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  milliseconds=$$(( $$(date +%s%3N) - start )); \
+	  grep "^short_reset:" $$log; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass short_reset, $$cycles-cycle pulses, in $$milliseconds ms"; \
+	  else \
+	    echo "FAIL short_reset, $$cycles-cycle pulses, in $$milliseconds ms, see $$log"; grep -m5 "ERROR" $$log; failed=1; \
+	  fi; \
+	done; \
 	exit $$failed
 
 include ci.mk

@@ -254,6 +254,11 @@ module bpu_tb;
   int           merge_latency;
   int           merge_serial;
 
+  // Core reset pulses that the clock engine applies on set cycles
+  longint       pulse_fall_cycle;
+  longint       pulse_rise_cycle;
+  logic         ready_after_fall;
+
   // Report a failed check
   task automatic fail(input string message);
     errors++;
@@ -567,6 +572,15 @@ module bpu_tb;
   // Clock-domain engine: sample, check, then drive the next cycle
   always @(negedge clk) begin
     cycle = cycle + 1;
+    if (cycle == pulse_fall_cycle) begin
+      rst_n = 1'b0;
+    end
+    if (cycle == pulse_rise_cycle) begin
+      rst_n = 1'b1;
+    end
+    if (cycle == pulse_fall_cycle + RESET_EFFECT_CYCLES) begin
+      ready_after_fall = lookup_ready;
+    end
     ready_now = (lookup_ready === 1'b1);
     if (reset_window && !ready_now) begin
       reset_window = 1'b0;
@@ -594,6 +608,71 @@ module bpu_tb;
       end
     end
   end
+
+`ifdef BPU_TB_QUEUE_CHECK
+  // Queue check by name inside the design. Only the RTL has these names, so a gate-level build leaves out the define.
+  // Pushes are counted with the valid entries, so two pushes onto the last free entry fail as one push onto none.
+  localparam int HALVES = 32;
+  localparam int QUEUE_ENTRIES = bpu_pkg::UPDATE_QUEUE_DEPTH;
+
+  logic [QUEUE_ENTRIES-1:0] queue_valid [HALVES];
+  logic [1:0]               queue_push [HALVES];
+  logic                     queue_reset_n [HALVES];
+  logic                     queue_discard [HALVES];
+  longint                   pushes_checked = 0;
+  longint                   discards_seen = 0;
+  int                       full_at_fall = 0;
+  int                       fewest_at_fall = 0;
+  longint                   discards_at_fall = 0;
+
+`define BPU_TB_WATCH_BANK(BANK, NUMBER) \
+  for (genvar j = 0; j < 4; j++) begin : g_watch_``BANK \
+    for (genvar b = 0; b < 2; b++) begin : g_half \
+      assign queue_valid[8 * NUMBER + 2 * j + b]   = dut.BANK.g_table[j].g_half[b].u_half.u_queue.entry_valid; \
+      assign queue_push[8 * NUMBER + 2 * j + b]    = dut.BANK.g_table[j].g_half[b].u_half.u_queue.push_valid; \
+      assign queue_reset_n[8 * NUMBER + 2 * j + b] = dut.BANK.g_table[j].g_half[b].u_half.u_queue.rst_n; \
+      assign queue_discard[8 * NUMBER + 2 * j + b] = dut.BANK.g_table[j].g_half[b].u_half.u_queue.discard; \
+    end \
+  end
+
+  `BPU_TB_WATCH_BANK(u_bank0, 0)
+  `BPU_TB_WATCH_BANK(u_bank1, 1)
+  `BPU_TB_WATCH_BANK(u_bank2, 2)
+  `BPU_TB_WATCH_BANK(u_bank3, 3)
+`undef BPU_TB_WATCH_BANK
+
+  always @(negedge clk) begin
+    int entries;
+    int pushes;
+    int full;
+    int fewest;
+    full = 0;
+    fewest = QUEUE_ENTRIES;
+    for (int h = 0; h < HALVES; h++) begin
+      if (monitor_on && queue_reset_n[h] === 1'b1) begin
+        entries = $countones(queue_valid[h]);
+        pushes = $countones(queue_push[h]);
+        pushes_checked += pushes;
+        discards_seen += longint'(queue_discard[h] === 1'b1);
+        if (entries == QUEUE_ENTRIES) begin
+          full++;
+        end
+        if (entries < fewest) begin
+          fewest = entries;
+        end
+        if (entries + pushes > QUEUE_ENTRIES) begin
+          fail($sformatf("table %0d half %0d offered a push beyond its %0d entries (%0d valid, %0d offered)", h / 2,
+                         h % 2, QUEUE_ENTRIES, entries, pushes));
+        end
+      end
+    end
+    if (cycle == pulse_fall_cycle) begin
+      full_at_fall = full;
+      fewest_at_fall = fewest;
+      discards_at_fall = discards_seen;
+    end
+  end
+`endif
 
   // Run the queued AHB transfers back to back
   task automatic ahb_execute();
@@ -3421,6 +3500,379 @@ module bpu_tb;
     $display("merge: %0d cycles", cycle - start_cycle);
   endtask
 
+  // Test: short_reset
+  localparam logic [8:0] SWEEP_EPOCH = 9'h1A0;
+  localparam logic [8:0] PROBE_EPOCH = 9'h1A2;
+  localparam logic [8:0] STALL_EPOCH = 9'h1A3;
+  localparam int PROBE_LIMIT = 28;
+  localparam int FILL_CYCLES = 100;
+  localparam int TRAFFIC_TAIL = 80;
+  localparam int LEAVE_LEAD = 4;
+  localparam int LEAVE_RECORD = 5;
+  localparam int DISCARD_AIM = 272;
+  localparam int FABRIC_LEAD = 12;
+  localparam int FABRIC_ROUNDS = 10;
+
+  int           probe_depth;
+  int           probe_count;
+  logic [127:0] probe_rows [2][PROBE_LIMIT];
+  logic [15:0]  probe_tags [2][PROBE_LIMIT];
+  logic [127:0] probe_stall [2];
+  int           pulse_count;
+  logic [31:0]  fabric_threshold;
+
+  // Draw the probe records: half (t + p) mod 2 of table t for parity p, on distinct words, word 0 left for stalls
+  task automatic draw_probe_records();
+    logic [6:0] words [TABLES][128];
+    shuffle_words(words);
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int t = 0; t < TABLES; t++) begin
+        probe_stall[parity][8*t +: 8] = {7'd0, 1'(held_half(t, parity))};
+        for (int r = 0; r < probe_count; r++) begin
+          probe_rows[parity][r][8*t +: 8] = {words[t][1 + parity * probe_count + r], 1'(held_half(t, parity))};
+        end
+      end
+      for (int r = 0; r < probe_count; r++) begin
+        probe_tags[parity][r] = {PROBE_EPOCH, 7'(parity * probe_count + r)};
+      end
+    end
+  endtask
+
+  task automatic push_probe_records(input int check);
+    logic [47:0] pc;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int r = 0; r < probe_count; r++) begin
+        pc = random_pc();
+        push_lookup(probe_tags[parity][r], pc, history_for_rows(probe_rows[parity][r], pc), check);
+      end
+    end
+  endtask
+
+  task automatic retire_probe(input int parity, input int record);
+    logic taken;
+    taken = 1'($urandom);
+    retire_one(probe_tags[parity][record], 3'($urandom), taken, wrong_sum(taken));
+  endtask
+
+  // Look up every row of every table once, from the first cycle in which lookup_ready is high
+  task automatic push_sweep_lookups();
+    logic [127:0] rows;
+    logic [47:0]  pc;
+    for (int i = 0; i < ROWS; i++) begin
+      for (int t = 0; t < TABLES; t++) begin
+        rows[8*t +: 8] = 8'(i) ^ 8'(37 * t + 11);
+      end
+      pc = random_pc();
+      push_lookup({SWEEP_EPOCH + 9'(i / SNAPSHOT_SLOTS), 7'(i)}, pc, history_for_rows(rows, pc), CHECK_IMAGE, 3'd0,
+                  '0, 1'b1);
+    end
+  endtask
+
+  task automatic expect_counts(input longint trained, input longint dropped, input string what);
+    logic [31:0] seen_trained;
+    logic [31:0] seen_dropped;
+    wait_cycles(COPY_WAIT);
+    read_counts(seen_trained, seen_dropped);
+    if (seen_trained !== 32'(trained) || seen_dropped !== 32'(dropped)) begin
+      fail($sformatf("short_reset: %s: TRAINED %0d DROPPED %0d, expected %0d and %0d", what, seen_trained,
+                     seen_dropped, trained, dropped));
+    end
+  endtask
+
+  // Hold one half of every table and offer two branches more than its credits, then the other half, then release
+  // both. A half with a credit too many issues one branch more while it is held, and its queue is offered a push
+  // with no free entry. Each hold stays well under the 256 blocked cycles of a discard.
+  task automatic probe_training(input int first, input string what);
+    int parity;
+    logic [47:0] pc;
+    image_tracking = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      parity = (k == 0) ? first : 1 - first;
+      hold_read_ports(probe_stall[parity]);
+      wait_cycles(8);
+      for (int r = 0; r < probe_count; r++) begin
+        retire_probe(parity, r);
+        retire_queue.push_back(empty_retire());
+      end
+      wait_queues();
+      wait_cycles(30);
+      expect_counts(k * probe_count + probe_depth, 0,
+                    $sformatf("%s, %0d branches offered to half (t + %0d) mod 2 while it is held", what,
+                              probe_count, parity));
+      if (k == 0) begin
+        ahb_expect(STATUS, 32'h1);
+      end
+    end
+
+    // Release both halves and read back every trained row
+    lookup_mode = LOOKUP_QUEUE;
+    wait_cycles(60);
+    image_tracking = 1'b0;
+    expect_counts(offered, 0, $sformatf("%s, after the release", what));
+    push_probe_records(CHECK_IMAGE);
+    wait_queues();
+    wait_cycles(LOOKUP_LATENCY + 2);
+  endtask
+
+  // Have the clock engine pulse rst_n, and take every lookup from now until the fall as one that may return no rows
+  task automatic schedule_pulse(input longint fall, input int width);
+    if (fall <= cycle) begin
+      fail($sformatf("short_reset: pulse scheduled for cycle %0d in cycle %0d", fall, cycle));
+    end
+    pulse_fall_cycle = fall;
+    pulse_rise_cycle = fall + longint'(width);
+    reset_window = 1'b1;
+    foreach (pending[i]) begin
+      pending[i].optional = 1'b1;
+    end
+  endtask
+
+  // Check the reset's effects, then the sweep, the counts and training on the credits
+  task automatic recover(input string phase, input int offset, input int width, input int parity);
+    int waited;
+    string queues;
+    while (cycle <= pulse_fall_cycle + RESET_EFFECT_CYCLES) begin
+      @(negedge clk);
+    end
+    lookup_mode = LOOKUP_QUEUE;
+    retire_mode = RETIRE_QUEUE;
+    lookup_queue.delete();
+    retire_queue.delete();
+    foreach (pending[i]) begin
+      pending[i].optional = 1'b1;
+    end
+    if (ready_after_fall !== 1'b0) begin
+      fail($sformatf("short_reset: lookup_ready is %b %0d cycles after a %0d-cycle rst_n pulse", ready_after_fall,
+                     RESET_EFFECT_CYCLES, width));
+    end
+
+    // Expect empty counts and a cleared snapshot store and tables
+    foreach (snap_valid[i]) begin
+      snap_valid[i] = 1'b0;
+    end
+    clear_image();
+    offered = 0;
+    image_tracking = 1'b0;
+    push_sweep_lookups();
+    waited = int'(cycle - pulse_rise_cycle);
+    while (lookup_ready !== 1'b1 && waited < READY_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (lookup_ready !== 1'b1 || waited < INIT_CYCLES) begin
+      fail($sformatf("short_reset: lookup_ready is %b %0d cycles after release, with %0d cycles of row clearing",
+                     lookup_ready, waited, INIT_CYCLES));
+    end
+    expect_counts(0, 0, "counts after the reset");
+    push_probe_records(CHECK_TAG);
+    wait_queues();
+    wait_cycles(LOOKUP_LATENCY + 2);
+
+    queues = "";
+`ifdef BPU_TB_QUEUE_CHECK
+    queues = $sformatf(", %0d of %0d queues full (fewest entries %0d), %0d discards before it", full_at_fall, HALVES,
+                       fewest_at_fall, discards_at_fall);
+`endif
+    $display("  pulse %0d, %s: %0d-cycle pulse at offset %0d, rst_n fell in cycle %0d%s, lookup_ready rose %0d later",
+             pulse_count, phase, width, offset, pulse_fall_cycle, queues, waited);
+    pulse_count++;
+    probe_training(parity, $sformatf("after pulse %0d", pulse_count - 1));
+  endtask
+
+  // Every credit in use: lookups of word 0 alternate between the halves of every table, so each half reads for
+  // updates every other cycle, while two branches a cycle arrive for one half. Issue then waits on credits, with
+  // every queue close to full and the rest of its credits on their way to or from it.
+  task automatic traffic_pulse(input int offset, input int width, input bit fabric);
+    logic [127:0] rows;
+    logic [31:0]  values [3][FABRIC_ROUNDS];
+    int           zero_at [3];
+    logic [7:0]   address [3];
+    retire_item_t item;
+    logic         taken;
+    for (int k = 0; k < 2; k++) begin
+      for (int t = 0; t < TABLES; t++) begin
+        rows[8*t +: 8] = {7'd0, 1'(held_half(t, k))};
+      end
+      loop_pc[k] = 48'h0;
+      loop_history[k] = history_for_rows(rows, 48'h0);
+    end
+    loop_blocks = 2;
+    loop_index = 0;
+    tag_slot_low = 127;
+    tag_slot_high = 127;
+    generated_slot = 127;
+    lookup_check_mode = CHECK_TAG;
+    lookup_mode = LOOKUP_LOOP;
+
+    // Retire two branches a cycle, both on records of one half of every table, the half alternating
+    for (int k = 0; k < FILL_CYCLES + TRAFFIC_TAIL; k++) begin
+      item = empty_retire();
+      for (int lane = 0; lane < 2; lane++) begin
+        taken = 1'($urandom);
+        push_retire_lane(item, lane, probe_tags[k % 2][$urandom_range(probe_count - 1, 0)], 3'($urandom), taken,
+                         wrong_sum(taken));
+      end
+      retire_queue.push_back(item);
+    end
+    wait_cycles(FILL_CYCLES);
+    if (!fabric) begin
+      schedule_pulse(cycle + 2 + offset, width);
+      recover("every credit in use", offset, width, offset % 2);
+      return;
+    end
+
+    // Read the counts and status back to back across the pulse, with a threshold write in the middle
+    fabric_threshold = 32'(20 + pulse_count % 40);
+    address = '{TRAINED, DROPPED, STATUS};
+    schedule_pulse(cycle + FABRIC_LEAD + offset, width);
+    for (int round = 0; round < FABRIC_ROUNDS; round++) begin
+      if (round == FABRIC_ROUNDS / 2) begin
+        ahb_push(1'b1, THRESHOLD, fabric_threshold);
+      end
+      foreach (address[k]) begin
+        ahb_push(1'b0, address[k], 32'h0, 1'b0);
+      end
+    end
+    ahb_execute();
+    if (cycle < pulse_fall_cycle + 20) begin
+      fail($sformatf("short_reset: the reads ended in cycle %0d, too soon after the fall in cycle %0d", cycle,
+                     pulse_fall_cycle));
+    end
+
+    // Each register reads values from before the reset, never falling, until the reset reaches the fabric side,
+    // then 0 to the end. A count may read 0 before the reset too, while its copy is older than the first drop.
+    if (ahb_read_data.size() != 3 * FABRIC_ROUNDS) begin
+      fail($sformatf("short_reset: %0d of %0d reads completed", ahb_read_data.size(), 3 * FABRIC_ROUNDS));
+    end
+    foreach (ahb_read_data[i]) begin
+      values[i % 3][i / 3] = ahb_read_data[i];
+    end
+    for (int k = 0; k < 3; k++) begin
+      zero_at[k] = FABRIC_ROUNDS;
+      while (zero_at[k] > 0 && values[k][zero_at[k] - 1] == 0) begin
+        zero_at[k]--;
+      end
+      if (zero_at[k] == FABRIC_ROUNDS) begin
+        fail($sformatf("short_reset: %h reads %h at the end of the reads after the pulse", address[k],
+                       values[k][FABRIC_ROUNDS - 1]));
+      end
+      for (int i = 1; i < zero_at[k]; i++) begin
+        if (values[k][i] < values[k][i - 1]) begin
+          fail($sformatf("short_reset: read %0d of %h gave %h after %h, before the reset reached the fabric side", i,
+                         address[k], values[k][i], values[k][i - 1]));
+        end
+      end
+    end
+    recover("fabric busy", offset, width, offset % 2);
+    ahb_expect(THRESHOLD, fabric_threshold);
+  endtask
+
+  // One half of every table full behind lookups of word 0, two branches waiting for credits, then a lookup of a
+  // queued row in cycle L takes that update to the read-modify-write. Its credit leaves the bank in cycle L + 5.
+  task automatic leave_pulse(input int offset, input int width);
+    int parity;
+    logic [47:0] pc;
+    longint leave_cycle;
+    parity = (offset + 2) % 2;
+    hold_read_ports(probe_stall[parity]);
+    wait_cycles(8);
+    for (int r = 0; r < probe_count; r++) begin
+      retire_probe(parity, r);
+      retire_queue.push_back(empty_retire());
+    end
+    wait_queues();
+    wait_cycles(20);
+
+    // The queue is empty, so the clock engine sends the first of these lookups in the next cycle
+    for (int k = 0; k < LEAVE_LEAD; k++) begin
+      push_lookup({STALL_EPOCH, 7'd127}, 48'h0, history_for_rows(probe_stall[parity], 48'h0));
+    end
+    pc = random_pc();
+    push_lookup(probe_tags[parity][LEAVE_RECORD], pc, history_for_rows(probe_rows[parity][LEAVE_RECORD], pc));
+    leave_cycle = cycle + LEAVE_LEAD + 1;
+    schedule_pulse(leave_cycle + offset, width);
+    recover("queued update leaving", offset, width, parity);
+  endtask
+
+  // One half of every table held by lookups of word 0 until its queue discards an update in every cycle
+  task automatic discard_pulse(input int offset, input int width);
+    int parity;
+    longint start;
+    parity = offset % 2;
+    hold_read_ports(probe_stall[parity]);
+    wait_cycles(8);
+    start = cycle + 1;
+    for (int r = 0; r < probe_count; r++) begin
+      retire_probe(parity, r);
+      retire_queue.push_back(empty_retire());
+    end
+    schedule_pulse(start + DISCARD_AIM + offset, width);
+    recover("discards", offset, width, parity);
+  endtask
+
+  task automatic test_short_reset();
+    int widths [$];
+    int width;
+    string name;
+    string phase;
+    read_case_depth(probe_depth);
+    probe_count = probe_depth + 2;
+    if (probe_count > PROBE_LIMIT) begin
+      fail($sformatf("short_reset: a queue depth of %0d needs more than %0d probe records", probe_depth, PROBE_LIMIT));
+    end
+    if (!$value$plusargs("pulse_phase=%s", phase)) begin
+      phase = "all";
+    end
+    if ($value$plusargs("pulse_cycles=%d", width)) begin
+      widths.push_back(width);
+    end else begin
+      widths = '{1, 2};
+    end
+    watchdog_cycles = cycle + 150000;
+    pulse_count = 0;
+    draw_probe_records();
+
+    // Start from a pulse in idle, which clears whatever an earlier test left
+    $display("short_reset: %0d-cycle core reset in idle, then %0d branches a half against %0d credits", widths[0],
+             probe_count, probe_depth);
+    schedule_pulse(cycle + 4, widths[0]);
+    recover("idle", 0, widths[0], 0);
+
+    foreach (widths[w]) begin
+      name = $sformatf("%0d-cycle", widths[w]);
+      if (phase == "all" || phase == "traffic") begin
+        $display("short_reset: %s pulses with every credit in a queue or in flight, offsets 0 to 3", name);
+        for (int offset = 0; offset < 4; offset++) begin
+          traffic_pulse(offset, widths[w], 1'b0);
+        end
+      end
+      if (phase == "all" || phase == "leave") begin
+        $display("short_reset: %s pulses around a queued update leaving in cycle L, offsets L - 2 to L + 5", name);
+        for (int offset = -2; offset <= 5; offset++) begin
+          leave_pulse(offset, widths[w]);
+        end
+      end
+      if (phase == "all" || phase == "discard") begin
+        $display("short_reset: %s pulses while every held half discards an update a cycle", name);
+        for (int offset = 0; offset < 4; offset += 3) begin
+          discard_pulse(offset, widths[w]);
+        end
+      end
+      if (phase == "all" || phase == "fabric") begin
+        $display("short_reset: %s pulses with every credit in use and AHB reads in progress", name);
+        for (int offset = 0; offset < 3; offset++) begin
+          traffic_pulse(offset, widths[w], 1'b1);
+        end
+      end
+    end
+`ifdef BPU_TB_QUEUE_CHECK
+    $display("short_reset: %0d pulses, %0d pushes checked against free entries, %0d discards", pulse_count,
+             pushes_checked, discards_seen);
+`else
+    $display("short_reset: %0d pulses, queue check not compiled (BPU_TB_QUEUE_CHECK)", pulse_count);
+`endif
+  endtask
+
   // Test: peak
   task automatic test_peak();
     logic [127:0] rows;
@@ -3513,7 +3965,29 @@ module bpu_tb;
     $display("FIGURE cycles %0d", cycle - start_cycle);
   endtask
 
-  // Run the test named by +test
+  task automatic run_test(input string name);
+    case (name)
+      "lookup": test_lookup();
+      "train": test_train();
+      "correction": test_correction();
+      "drops": test_drops();
+      "core_reset": test_core_reset();
+      "short_reset": test_short_reset();
+      "fabric_reset": test_fabric_reset();
+      "ahb": test_ahb();
+      "loops": test_loops();
+      "peak": test_peak();
+      "queues": test_queues();
+      "workload": test_workload();
+      "merge": test_merge();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Run the tests named by +test
+  string remaining;
+  string current;
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -3548,6 +4022,9 @@ module bpu_tb;
     pool_live = 8;
     merge_latency = 0;
     merge_serial = 0;
+    pulse_fall_cycle = -1;
+    pulse_rise_cycle = -1;
+    ready_after_fall = 1'bx;
     lookup_valid = 1'b0;
     lookup_tag = '0;
     lookup_pc = '0;
@@ -3572,21 +4049,21 @@ module bpu_tb;
     end
     $display("test %s, clk period %0.3f ns, hclk period %0.3f ns", test_name, period_ns, HCLK_PERIOD_NS);
     start_bench();
-    case (test_name)
-      "lookup": test_lookup();
-      "train": test_train();
-      "correction": test_correction();
-      "drops": test_drops();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "ahb": test_ahb();
-      "loops": test_loops();
-      "peak": test_peak();
-      "queues": test_queues();
-      "workload": test_workload();
-      "merge": test_merge();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run each test of a comma-separated list in turn
+    remaining = test_name;
+    while (remaining.len() > 0) begin
+      current = remaining;
+      remaining = "";
+      for (int i = 0; i < current.len(); i++) begin
+        if (current[i] == ",") begin
+          remaining = current.substr(i + 1, current.len() - 1);
+          current = current.substr(0, i - 1);
+          break;
+        end
+      end
+      run_test(current);
+    end
     wait_cycles(LOOKUP_LATENCY + 2);
     if (pending.size() > 0) begin
       fail($sformatf("%0d lookups never answered", pending.size()));
