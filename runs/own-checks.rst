@@ -410,3 +410,65 @@ Weaknesses that stay:
   one entry can survive.
 - The shift round moves the queue by a lookup only. A pair that meets a shift by the head's own read or by a discard
   is not placed at every position.
+
+Short core resets
+-----------------
+
+``test=short_reset`` pulses ``rst_n`` low for exactly one ``clk`` cycle and for exactly two, in four kinds of update
+traffic, each over consecutive cycles:
+
+- every credit in use: lookups of word 0 alternate between the halves of every table while two branches a cycle
+  retire to one half, so every queue holds 16 to 20 entries and its other credits are on their way (offsets 0 to 3)
+- a queued update leaving: one half of every table full behind lookups, and a lookup of a queued row in cycle L,
+  whose credit leaves the bank in cycle L + 5 (offsets L - 2 to L + 5)
+- discards: one half of every table held until it discards an update a cycle (two offsets)
+- every credit in use, with back-to-back reads of ``TRAINED``, ``DROPPED`` and ``STATUS`` and a ``THRESHOLD`` write
+  across the pulse (offsets 0 to 2)
+
+After each of the 35 pulses the case checks that ``lookup_ready`` is low three cycles after the fall and rises no
+sooner than 128 cycles after the release, that the counts read 0, and that all 4,096 rows read zero in 256 lookups
+from the first ready cycle. It then trains on the credits. With one half of every table held, 22 branches meet 20
+credits and ``TRAINED`` must rise by exactly 20, then the same for the other half, and once both drain every trained
+row is compared with the bench's weight image. ``make bench`` also defines ``BPU_TB_QUEUE_CHECK``, under which the
+bench adds each half's valid entries and offered pushes, by name inside ``bpu_update_queue``, and fails when the sum
+is over the depth. Sign-off bars a bench that reaches inside the design and runs with no define, so the queue check
+is left out there, as it must be in a netlist run (``BENCH_DEFINES=``). Sign-off also allows twelve runs, so the case
+follows ``test=core_reset`` in one run. ``make bench-short-reset`` runs each pulse width on its own.
+
+The bad input is ``tests/cases/dr26_credit_register.patch`` (review row DR-26) on a copy of ``rtl/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - one-cycle pulses
+     - two-cycle pulses
+     - run time
+   * - ``rtl/``
+     - pass
+     - pass
+     - 21.7 s and 21.3 s alone, ``test=core_reset,short_reset`` 47.4 s
+   * - merged copy (``make merged-bench``)
+     - pass
+     - pass
+     - ``test=core_reset,short_reset`` 61.3 s
+   * - DR-26 patch
+     - fail at the first pulse
+     - pass
+     - 3.3 s to the failure, 22.4 s for two-cycle pulses
+
+On the patched copy the first one-cycle pulse with every credit in use (``rst_n`` falling in cycle 1,199) gave::
+
+  ERROR cycle 1849: table 0 half 1 offered a push beyond its 20 entries (20 valid, 1 offered)
+
+and the same in every table t at half (t + 1) mod 2, the half that the lookups left free in the reset cycle. In the
+full ``make bench`` run the same pulse fell in cycle 7,874 and failed in cycle 8,524 at table 0 half 1. Built without
+the queue check, the model check alone fails on the same pulse (``TRAINED 43 DROPPED 0, expected 42 and 0`` in cycle
+1,947, then table 0 row 217 reading 0 where the image holds -1). Among the leaving-update pulses only L + 1 fails,
+the pulse whose bank reset cycle is the one in which the credit is on ``credit_return``, so L - 2 to L and L + 2 to
+L + 5 pass. Every discard and AHB pulse fails. ``test=core_reset`` alone passes on the patched copy, because its
+one-cycle pulse during discards checks only the counts and one row afterwards.
+
+Not covered: the queue check counts entries, so in the merged revision a second request folded into a full queue's
+entry is held to the credits only by the model check. No queue is at 20 entries with credits in flight in the same
+cycle, since the two together are the 20 credits.
