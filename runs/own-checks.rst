@@ -461,12 +461,13 @@ On the patched copy the first one-cycle pulse with every credit in use (``rst_n`
 
   ERROR cycle 1849: table 0 half 1 offered a push beyond its 20 entries (20 valid, 1 offered)
 
-and the same in every table t at half (t + 1) mod 2, the half that the lookups left free in the reset cycle. In the
+and the same in every table t at half (t + 1) mod 2. In the
 full ``make bench`` run the same pulse fell in cycle 7,874 and failed in cycle 8,524 at table 0 half 1. Built without
 the queue check, the model check alone fails on the same pulse (``TRAINED 43 DROPPED 0, expected 42 and 0`` in cycle
 1,947, then table 0 row 217 reading 0 where the image holds -1). Among the leaving-update pulses only L + 1 fails,
 the pulse whose bank reset cycle is the one in which the credit is on ``credit_return``, so L - 2 to L and L + 2 to
-L + 5 pass. Every discard and AHB pulse fails. ``test=core_reset`` alone passes on the patched copy, because its
+L + 5 pass. The first discard pulse and the first AHB pulse fail too (a run stops at 20 errors, so the later ones
+were not reached). ``test=core_reset`` alone passes on the patched copy, because its
 one-cycle pulse during discards checks only the counts and one row afterwards.
 
 Not covered: the queue check counts entries, so in the merged revision a second request folded into a full queue's
