@@ -464,7 +464,8 @@ On the patched copy the first one-cycle pulse with every credit in use (``rst_n`
 and the same in every table t at half (t + 1) mod 2. In the
 full ``make bench`` run the same pulse fell in cycle 7,874 and failed in cycle 8,524 at table 0 half 1. Built without
 the queue check, the model check alone fails on the same pulse (``TRAINED 43 DROPPED 0, expected 42 and 0`` in cycle
-1,947, then table 0 row 217 reading 0 where the image holds -1). Among the leaving-update pulses only L + 1 fails,
+1,947, then table 0 row 217 reading 0 where the image holds -1). In a scratch copy of the bench with no limit on
+errors (``+pulse_phase=leave +pulse_cycles=1``), only the leaving-update pulse at L + 1 fails,
 the pulse whose bank reset cycle is the one in which the credit is on ``credit_return``, so L - 2 to L and L + 2 to
 L + 5 pass. The first discard pulse and the first AHB pulse fail too (a run stops at 20 errors, so the later ones
 were not reached). ``test=core_reset`` alone passes on the patched copy, because its
