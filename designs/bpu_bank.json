@@ -53,7 +53,7 @@
       "+test=train",
       "+test=correction",
       "+test=drops",
-      "+test=core_reset",
+      "+test=core_reset,short_reset",
       "+test=fabric_reset",
       "+test=ahb",
       "+test=loops",
