@@ -203,6 +203,7 @@ include eco.mk
 include targets.mk
 include pins.mk
 include handoff.mk
+include formal.mk
 
 # Sign-off run of one level, as soon as its own database and views are built. A partition's run needs nothing of the
 # top, so under make -j it goes on while the top is built. SIGNOFF_FLAGS=--record writes the figures to runs/.
