@@ -258,6 +258,7 @@ signoff:
 	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
+	$(MAKE) --no-print-directory reset-proof || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
 	if [ -n "$(filter merged,$(SIGNOFF_REVISIONS))" ]; then \
 	  $(MAKE) --no-print-directory -k merged-frozen merged-checks || failed=1; \

@@ -2,9 +2,9 @@
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-frozen-cases ci-function-bpu_bank-merged ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
+.PHONY: ci ci-reset-proof ci-frozen-cases ci-function-bpu_bank-merged ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-bench-merged ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
 
-ci: ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-function-bpu_bank-merged ci-bench-merged ci-frozen-cases check-bpu_bank scan-shift-bpu_bank ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck
+ci: ci-function-bpu_top ci-function-bpu_bank ci-function-bpu_index ci-function-bpu_bank-merged ci-bench-merged ci-frozen-cases check-bpu_bank scan-shift-bpu_bank ci-early-bpu_bank ci-early-bpu_index ci-early-bpu_top xcheck ci-reset-proof
 	@echo "ci: every check passed"
 
 # Bench and mutants of each level, the partitions tested where they stand
@@ -19,6 +19,10 @@ ci-function-bpu_bank-merged: ci-bench-merged
 # Bench on the merged revision's copy of the RTL, after the model's worked sequences
 ci-bench-merged:
 	$(MAKE) --no-print-directory merged-bench
+
+# Credit loop proof through a core reset, on the merged copy that the merged bench made, for the reason above
+ci-reset-proof: ci-bench-merged
+	formal/reset_proof.sh $(MERGED_DIR)/rtl
 
 # The merged revision's comparison of macro placement and power grid, on the placed bank and a copy with a moved SRAM
 ci-frozen-cases: place-bpu_bank
