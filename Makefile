@@ -160,6 +160,15 @@ scan-shift-$(1): stitch-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 
+# Stage-by-stage comparison of a level with the same level in OTHER_BUILD_DIR, built from equal inputs at the same
+# NUM_CORES: bytes first, then DEF, guides and access points of databases whose bytes differ
+COMPARE_LEVEL ?= bpu_top
+OTHER_BUILD_DIR ?=
+.PHONY: compare-builds
+compare-builds:
+	@test -n "$(OTHER_BUILD_DIR)" || { echo "compare-builds: set OTHER_BUILD_DIR"; exit 1; }
+	scripts/compare_builds.sh $(COMPARE_LEVEL) $(BUILD_DIR) $(OTHER_BUILD_DIR)
+
 # Testbench on the RTL in RTL_DIR: the model's worked sequences of one table half for BENCH_REVISION, then every
 # bench run that design.json lists. Signoff runs the bench on rtl/ itself, and this target serves RTL copies such as
 # the merged revision's. The kit has no simulation model of its L clock gate, so the bench takes the four-state
