@@ -258,11 +258,17 @@ microarchitecture before its RTL was written.
        queue has entries. A credit returned in the reset cycle reaches the top's credit register after the index unit
        has reset its counts, so 21 requests can meet a 20-entry queue.
      - medium
-     - Not fixed. The fix (the top's request and credit retiming registers also cleared by the partitions' delayed
-       reset, or a synchronized reset of at least two cycles) changes the RTL after its freeze, which affects both
-       revisions.
-     - no test yet. The bench pulses ``rst_n`` for one cycle only with the update path idle.
-     - open
+     - No change. The RTL does not have the hazard: the top's credit return register is cleared by the core reset,
+       and every register of the credit loop is reset by a copy registered from the synchronizer's output on the same
+       edge, so one cycle of synchronized reset restarts the loop (Specification, "Reset of one domain"). The
+       integration notes drop the three-cycle rule for ``rst_n``. The hazard as stated is kept as a bad input,
+       ``tests/cases/dr26_credit_register.patch`` (the credit return register left out of the reset).
+     - bench run ``test=core_reset,short_reset``: 35 one- and two-cycle pulses over update traffic (every credit in
+       use, an update leaving, discards, AHB reads), with a push check at every queue under ``make bench``, on both
+       revisions. ``make reset-proof``: k-induction on the whole top with ``rst_n`` free, base at the queue depth of
+       20 and merged at a depth of 4. On the patch, both fail at the first one-cycle pulse and pass with pulses of two
+       cycles or more (runs/reset-credits-1).
+     - closed: the hazard is not in the RTL. Bench and proof pass at ``94053de``, and fail on the patch
    * - DR-27
      - In the merged revision, a write enable or lane enable that is not qualified by the operation's valid bit steps
        a weight again in every idle cycle after a write, and a credit count of entries rather than requests loses a

@@ -142,10 +142,12 @@ Balance fetch to the mean arrival of the block's port registers, which the port 
 ``hclk`` enters on the north edge beside the AHB-Lite pins. It is asynchronous to ``clk``, and no phase relation is
 needed.
 
-``rst_n`` is asynchronous and may fall or rise at any time. Keep ``clk`` running while it is low, and hold it low for
-at least three ``clk`` cycles, because every register is reset synchronously behind a two-stage synchronizer and a
-reset that the synchronizer holds for one cycle only can leave a queue one credit short (Known limits). After it rises,
-wait for ``lookup_ready`` before you send lookups or retires.
+``rst_n`` is asynchronous and may fall or rise at any time. Keep ``clk`` running while it is low. Every register is
+reset synchronously behind a two-stage synchronizer, and one cycle of synchronized reset clears the whole core, the
+update credits included (Specification, "Reset of one domain"). ``rst_n`` must therefore be low across one rising
+``clk`` edge with the first synchronizer flop's setup and hold time met, that is, for one ``clk`` period plus that
+window. A shorter pulse is either missed or taken as a full reset, never as part of one. A pulse of two ``clk`` cycles
+(2.5 ns) is always seen. After it rises, wait for ``lookup_ready`` before you send lookups or retires.
 
 Each reset alone, and the first access after it:
 
@@ -276,8 +278,6 @@ no more than 64 ``clk`` cycles old.
 Known limits
 ------------
 
-- A core reset that the synchronizer holds for one cycle only can leave a table half with one credit more than its
-  queue has entries (design review DR-26, open). Hold ``rst_n`` low for at least three ``clk`` cycles.
 - The merged revision signs off as the base does, open only on the die-area goal. Its worst hold at FF is +5.0 ps
   (release run 3), on a scan link between two banks.
 - Timing arcs through the SRAMs rest on the kit's typical-only SRAM view, and the SRAM itself is the kit's

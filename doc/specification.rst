@@ -132,6 +132,17 @@ core keeps running and keeps its counts, and it takes the reset configuration wi
 either reset cuts short is repeated once both sides are out of reset. A core reset therefore never stalls the bus, and
 a fabric reset never stops the core.
 
+A request's credit passes through six registers in turn: the index unit's count for its half, the index unit's update
+register, the update register beside the bank, an entry of the half's queue, the half's read-modify-write or discard
+register, and the top's credit return register, which adds it to the count again. Every one of them is cleared, and
+the count set to ``UPDATE_QUEUE_DEPTH``, by a copy of the core reset that the top registers from the synchronizer's
+output, and all the copies load on the same edge. A reset that the synchronizer holds for a single cycle therefore
+clears the whole loop on one edge, and no credit returned before that edge reaches a count after it. One cycle of
+synchronized reset is enough, and ``make reset-proof`` proves the loop for resets of every width. This holds only while
+every copy comes from the one synchronizer output: a copy retimed by a stage of its own, or a credit register left out
+of the reset, lets a credit returned in the reset cycle arrive after the count was reset, and a half can then take
+one request more than its queue holds (design review DR-26).
+
 A lookup accepted between the fall of ``rst_n`` and the synchronized reset taking effect is carried on until a reset
 reaches its valid bit. The top clears all of its own lookup valid bits at the edge that also drops ``lookup_ready``.
 The partitions see their retimed reset one edge later, and the first zero is written by the sweep one edge after that.

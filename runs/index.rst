@@ -459,6 +459,61 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 0
      - 125,209 die
      - 
+   * - :doc:`release-4`
+     - ``406a376``
+     - ``bpu_index``, ``make signoff`` of release 1.0.1
+     - sign-off, PASS
+     - +38.8
+     - 0
+     - +11.5 at FF
+     - 0
+     - 0
+     - 6,823 die, 14,215 cells
+     - 52.9% placed
+   * - :doc:`release-4`
+     - ``406a376``
+     - ``bpu_bank``
+     - sign-off, PASS
+     - +145.7
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 13,605 die, 23,278 cells
+     - 38.9% placed
+   * - :doc:`release-4`
+     - ``406a376``
+     - ``bpu_top``
+     - sign-off, PASS
+     - +68.1
+     - 0
+     - +19.3 at FF
+     - 0
+     - 0
+     - 125,209 die
+     - 
+   * - :doc:`release-4`
+     - ``406a376``
+     - ``bpu_bank-merged``
+     - sign-off, PASS
+     - +6.6
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 13,605 die, 39,185 cells
+     - 55.1% placed
+   * - :doc:`release-4`
+     - ``406a376``
+     - ``bpu_top-merged``
+     - sign-off, PASS
+     - +87.4
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 125,209 die
+     - 
 
 .. toctree::
    :hidden:
@@ -479,3 +534,5 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    merged-1
    release-2
    release-3
+   release-4
+   reset-credits-1
