@@ -373,6 +373,8 @@ set removed 0
 set rerouted 0
 set violations 0
 set passes {}
+set last_odb 5_2_detail_route.odb
+set dropped 0
 
 # Edits that a level makes on the extracted wires ahead of repair, such as the top's clock balance: its eco.tcl may
 # define eco_edits, which returns the number of cells that it took out or put in. Their nets are routed and
@@ -386,6 +388,7 @@ if {[llength [info procs eco_edits]] > 0} {
     refresh_parasitics $extracted_pins
     route_changes
     write_db $level_dir/5_3_eco_edits.odb
+    set last_odb 5_3_eco_edits.odb
     extract_routes 5_3_eco_edits.odb
     snapshot
     lappend passes edits
@@ -393,8 +396,9 @@ if {[llength [info procs eco_edits]] > 0} {
 }
 
 # Repair while a miss is left, in two passes at most, each routed and extracted before the next is judged.
-# A pass that changes no cell is not routed, and one that improves no missed figure once extracted is the last: in
-# release run 2 the merged top's second pass left its worst hold path where it was and took about 15 minutes.
+# A pass that changes no cell, or whose repair improves no missed figure on its estimate, is not routed, and the last
+# routed database stands. In release run 2 the merged top's second pass left its worst hold path where it was and
+# took about 15 minutes to route. A pass that improves no missed figure once extracted is the last.
 set current [eco_figures]
 set stopped ""
 while {[misses $current] && [llength [lsearch -all $passes repair*]] < 2} {
@@ -413,8 +417,17 @@ while {[misses $current] && [llength [lsearch -all $passes repair*]] < 2} {
     puts "Pass $pass changed no cell: nothing to route, and no further pass"
     break
   }
+
+  # Drop a pass whose repair improves no missed figure on its own estimate, and keep the last routed database
+  if {![gains $pass_start [eco_figures]]} {
+    set stopped "$pass moved no missed figure, dropped"
+    set dropped 1
+    puts "Pass $pass moved no missed figure before routing: its edits are dropped, and $last_odb is the result"
+    break
+  }
   route_changes
   write_db $level_dir/5_3_eco_$pass.odb
+  set last_odb 5_3_eco_$pass.odb
   extract_routes 5_3_eco_$pass.odb
   snapshot
   set current [eco_figures]
@@ -426,10 +439,15 @@ while {[misses $current] && [llength [lsearch -all $passes repair*]] < 2} {
     break
   }
 }
-if {[llength $passes] == 0} {
+if {[llength $passes] == 0 && !$dropped} {
   puts "No edit and no setup, hold, slew or capacitance miss: the database is written unchanged"
 }
-close_stage 5_3_eco.odb
+if {$dropped} {
+  file copy -force $level_dir/$last_odb $level_dir/5_3_eco.odb
+  puts "Wrote $level_dir/5_3_eco.odb as a copy of $last_odb"
+} else {
+  close_stage 5_3_eco.odb
+}
 set after $current
 
 # Tabulate the figures before and after
@@ -451,4 +469,11 @@ puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 
-report_corner_stage 5_3_eco spef
+# Report the stage's database, in a session of its own where this one holds a dropped pass
+if {$dropped} {
+  set script [join [list "source flow/scripts/stage.tcl" "open_corner_stage 5_3_eco.odb" \
+    "foreach corner {slow fast} {read_spef -corner \$corner $level_dir/5_3_eco.spef}" "report_corner_stage 5_3_eco spef"] \n]
+  exec openroad -no_init -exit -threads [thread_count] << $script >@ stdout 2>@ stderr
+} else {
+  report_corner_stage 5_3_eco spef
+}

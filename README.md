@@ -10,6 +10,12 @@ Release 1.0.1 is signed off. It is built from commit `406a376` by release run 4 
 - `signoff run --release` passes at all five on the same databases (29, 29, 30, 30 and 31 checks).
 - Own checks pass but for the base bank's utilization, 38.9% against 49 to 51%, in the outline shared with the merged bank (listed in `signoff/pending`). The merged hierarchy's 164,137 cells are judged against the corrected plan of 169,960 (specification, "Sizes and margins").
 
+Since release 1.0.1, on `main` and not yet built by a release run:
+
+- Review row DR-26 is closed without an RTL change. A bench case (`test=short_reset`) and a proof (`make reset-proof`) show that a core reset of one cycle restarts the credit loop, and both fail on the hazard that the row states, kept as `tests/cases/dr26_credit_register.patch` (runs/reset-credits-1). The integration notes drop the three-cycle rule for `rst_n`.
+- Flow: the stages hash `vars.key`, the settings without the thread count and without the checkout's and build folder's paths, so a level built at one `NUM_CORES` or in another folder with equal inputs is not rebuilt. The post-route ECO drops a repair pass that improves no missed figure before routing it. These change every stage's hash, so the next release run rebuilds every level.
+- `make compare-builds` compares two builds of a level stage by stage. The base top built twice at four threads is equal in content at every stage. Its databases differ in bytes from global routing on, where the pin access points are numbered in another order (runs/determinism-1).
+
 ## Targets
 
 Figures come from release run 3 (`make signoff` at `2876513`, runs/release-3) unless they name another run. Release run 4 gave the same sign-off figures at every level (`--record` changed no row of runs/signoff.csv).
@@ -45,11 +51,11 @@ The RTL is frozen at commit `701bb6d`. The outlines were fixed at that point fro
 
 ## Using the repository
 
-You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
+You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA, Yosys with `read_slang`, SymbiYosys with Yices, KLayout, Verilator, Icarus Verilog, Python 3, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of every level, the bank through placement with the floorplan and scan checks and its scan shift simulation, `signoff run --early` on every level, and the four-state reset check |
+| `make ci` | the test command: bench, coverage and mutants of every level, the bank through placement with the floorplan and scan checks and its scan shift simulation, `signoff run --early` on every level, the four-state reset check and the reset proof |
 | `make final-bpu_index` | one level from synthesis to the routed, filled database, its netlist, SPEF and GDS, each stage redone only when the content of its inputs changes |
 | `make views-bpu_bank` | abstract LEF and Liberty views of a partition from its routed database, one corner a session (`VIEW_STAGE=place` writes estimates from the placed database) |
 | `make scan-shift-bpu_bank` | scan shift simulation through every chain of a level's stitched netlist |
@@ -60,6 +66,9 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make merged-final-bpu_bank`, `make merged-final-bpu_top` | the merged revision (the RTL with `eco/merge.patch`) through the same flow in `build/merged`, with the base's index unit reused |
 | `make merged-signoff` | the merged revision's sign-off runs (`signoff/bpu_bank-merged.toml`, `signoff/bpu_top-merged.toml`), the comparison of its macro placement and power grid with the base (`make merged-frozen`), and its targets, flat timing and clock tree |
 | `scripts/check_xprop.sh` | four-state simulation in Icarus: no control output unknown after reset |
+| `make reset-proof` | k-induction proof of the credit loop through core resets of every width, on the base at the queue depth of 20 and the merged revision at a depth of 4, and the required failure on `tests/cases/dr26_credit_register.patch` (about 5 minutes) |
+| `make bench-short-reset` | the bench's short core reset case alone, one-cycle and two-cycle pulses in runs of their own |
+| `make compare-builds OTHER_BUILD_DIR=DIR` | each stage of `COMPARE_LEVEL` (default `bpu_top`) against the same level in another build folder: bytes, and for databases whose bytes differ their DEF, guides and access points |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
 | `make -j5 signoff NUM_CORES=5 SIGNOFF_CORES=6` | both revisions at every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks and the hand-off views of both revisions (`SIGNOFF_REVISIONS=base` leaves the merged one out); release run 3 took about five and a half hours on 15 cores, and the target fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
 | `make merged-rmw-paths` | the worst setup path at SS of each read-modify-write and fold region of the merged bank, from its routed database |
@@ -87,7 +96,7 @@ Results go to `build/`, which is not committed.
 
 - The base bank's utilization window cannot hold with the outline that the full merge rule needs (review row DR-24): 38.9% as placed against 49 to 51%, listed in `signoff/pending`.
 - The merged hierarchy places 164,137 cells. The full merge rule costs about 15,500 cells a bank where the requirements estimate 2,200, so the merged plan is corrected to 169,960 cells from the measured growth (`make merged-size`).
-- A core reset that the synchronizer holds for one cycle can leave a table half one credit over its queue (review row DR-26). No bench case or proof shows the hazard yet: every reset copy is registered from the synchronized reset on the same edge, and the mechanism that the review row states has not been reproduced. No fix is made. The integration notes ask for `rst_n` low for at least three cycles.
-- The merged top's ECO stage could not lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`): its repair rounds changed nothing after the first, and in release run 2 its second repair pass cost about 15 minutes for no gain. Sign-off reads hold as passing. The stage does not yet stop a pass that changes nothing.
+- The merged top's ECO stage cannot lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`). Sign-off reads hold as passing. The stage now drops a pass that moves no missed figure before routing it (runs/determinism-1).
+- The merged revision's credit loop is proven at a queue depth of 4 only; at 20 the induction did not end in 30 minutes. Its bench case runs at the full depth.
+- The tops' databases do not repeat byte for byte, because the pin access points are numbered in an order that changes from run to run (most likely the order in which the pin access threads finish). Two builds of the base top are equal in DEF, guides and access points by place at every stage (runs/determinism-1).
 - Partition detailed routing is slow (the bank 4,672 s, the merged bank 6,492 s at five threads). Release run 2 traced it to M2 pin access in densely packed rows, not to global congestion; the placement density and layer settings that would test this have not been run (runs/release-2, "Detailed routing time").
-- `vars.tcl` records the thread count (`OPENROAD_ARGS`), and every stage after synthesis hashes `vars.tcl`, while `vars.tcl` itself is rebuilt only when its settings change. A run at another `NUM_CORES` after `vars.tcl` was rebuilt for any reason then redoes every level from the floorplan (seen in release run 2 while the merged hand-off step was repeated by hand). The thread count should leave `vars.tcl` out; not yet changed.
