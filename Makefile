@@ -45,11 +45,14 @@ STEPS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 all: place
 place: $(addprefix place-,$(LEVELS))
 
+# The RTL folder as the hashes name it, with the build folder and the checkout by placeholders
+rtl_key = $(subst $(CURDIR),@SOURCE@,$(subst $(abspath $(BUILD_DIR)),@BUILD@,$(abspath $(RTL_DIR))))
+
 # Run a stage unless the hash of its inputs equals the one stored beside its result.
 # $(1) result, $(2) input files, $(3) log, $(4) command
 define run_if_changed
 	@mkdir -p $(dir $(1)) $(dir $(3))
-	@hash=$$({ cat $(2) && echo '$(TOOLS) $(DONT_USE) $(RTL_DIR)'; } | sha256sum | cut -d' ' -f1) || exit 1; \
+	@hash=$$({ cat $(2) && echo '$(TOOLS) $(DONT_USE) $(rtl_key)'; } | sha256sum | cut -d' ' -f1) || exit 1; \
 	if [ -f $(1) ] && [ "$$(cat $(1).hash 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1) is up to date"; \
 	else \
@@ -90,11 +93,13 @@ $(1)_orfs_make := MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 # The settings of ORFS's vars, without the thread count that it writes into OPENROAD_ARGS, so that a level built at
 # one NUM_CORES is not rebuilt at another; each stage gets its thread count from the command line. Every later stage
 # hashes vars.key, the same settings with the build folder and the checkout named by placeholders, so that two builds
-# in other folders hash equal inputs alike.
+# in other folders hash equal inputs alike. ORFS's lists of result files, which depend on what its results folder
+# held when vars ran, are left out.
 vars-$(1):
 	$$(call run_if_changed,$$($(1)_dir)/vars.tcl,$$($(1)_settings),$$($(1)_dir)/logs/0_vars.log,\
 	  rm -f $$($(1)_orfs)/objects/asap7/$(1)/base/vars.* && $$($(1)_orfs_make) vars && \
-	  sed 's/ -threads [0-9][0-9]*//' $$($(1)_orfs)/objects/asap7/$(1)/base/vars.tcl > $$($(1)_dir)/vars.tcl && \
+	  sed -e 's/ -threads [0-9][0-9]*//' -e '/^set env(RESULTS_\(DEF\|GDS\|OAS\|V\)) /d' \
+	    $$($(1)_orfs)/objects/asap7/$(1)/base/vars.tcl > $$($(1)_dir)/vars.tcl && \
 	  sed 's|$(abspath $(BUILD_DIR))|@BUILD@|g; s|$(CURDIR)|@SOURCE@|g' $$($(1)_dir)/vars.tcl > $$($(1)_dir)/vars.key && \
 	  $$($(1)_orfs_make) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p' > $$($(1)_dir)/rtl_files.txt)
 
@@ -102,7 +107,7 @@ synth-$(1): vars-$(1) $(addprefix views-,$(filter-out $(REUSED_PARTITIONS),$($(1
 	$$(call run_if_changed,$$($(1)_dir)/1_synth.v,$$$$(cat $$($(1)_dir)/rtl_files.txt) $$($(1)_settings) $$($(1)_sdc) $$($(1)_views),$$($(1)_dir)/logs/1_synth.log,\
 	  rm -rf $$($(1)_orfs)/results $$($(1)_orfs)/logs $$($(1)_orfs)/reports && \
 	  $$($(1)_orfs_make) $$($(1)_orfs_results)/1_2_yosys.v && \
-	  cp $$($(1)_orfs_results)/1_2_yosys.v $$($(1)_dir)/1_synth.v && \
+	  sed -E '/^ *\(\* src = "[^"]*" \*\)$$$$/d' $$($(1)_orfs_results)/1_2_yosys.v > $$($(1)_dir)/1_synth.v && \
 	  mkdir -p $$($(1)_dir)/reports && \
 	  cp $$($(1)_orfs)/reports/asap7/$(1)/base/synth_stat.txt $$($(1)_dir)/reports/1_synth_stat.txt)
 
