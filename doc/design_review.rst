@@ -16,7 +16,8 @@ Findings
 DR-1 to DR-14 come from the review of the plan. DR-15 was found later, by the reference model and the bench, and a
 second review of the plan reached it again. DR-16 to DR-20 come from that second review, and DR-21 to DR-23 from a
 review of the plan's changes after the first full pass. DR-24 to DR-28 come from a review of the merged revision's
-microarchitecture before its RTL was written.
+microarchitecture before its RTL was written. DR-29 and DR-30 come from a review of the specification's account of a
+short core reset, made from the requirements and the specification alone after DR-26 was closed.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +287,26 @@ microarchitecture before its RTL was written.
        at the limit), which loses an occasional fold and never a request.
      - merged bank's sign-off slack
      - passes in release run 2 (+6.6 ps at SS, on a port budget)
+   * - DR-29
+     - The specification said that the top clears its own logic from the synchronized reset and that the partitions
+       see their reset one edge later. Read so, a one-cycle reset leaves the partitions running for a cycle after the
+       top's registers left reset: a credit or an update crosses into the reset loop (a half with 21 requests), a stale
+       ``init_done`` can raise ``lookup_ready`` for a cycle in the sweep, and a discard reaches the cleared counts.
+     - high, as written
+     - The RTL registers every copy, the top's own included, from the synchronizer on the same edge, and only
+       ``lookup_ready`` is also cleared from the synchronizer's output. The specification ("Clocks, modes and resets",
+       "Reset of one domain") now says so.
+     - ``make reset-proof`` (all reset copies equal, and the credit loop for every reset width);
+       ``test=core_reset,short_reset`` (counts, ``lookup_ready`` and the sweep after each pulse)
+     - fixed in the specification; bench and proof pass at ``94053de``
+   * - DR-30
+     - The specification does not say whether the fabric's status copies are cleared or masked while the stale flag
+       is set, does not derive the four- and seven-cycle waits of the status transfer, and does not say what a queued
+       update does during the sweep or whether the blocked count is reset.
+     - low
+     - Not yet written into the specification.
+     - nothing yet, since the specification gives no rule for these cases to be judged against
+     - open
 
 Items settled in design
 -----------------------

@@ -86,8 +86,11 @@ the group's enable or the reset, so that a gated register still loads its reset 
 a scan flop in that path would load chain data during shift.
 
 No ASAP7 scan flop has an asynchronous reset, so every register that needs a reset uses a synchronous one. ``rst_n``
-is asynchronous and passes through ``bpu_reset_sync`` in the top. The top clears its own logic from the synchronized
-reset and registers it once more beside each partition to drive the partition's ``rst_n``. ``hresetn`` is released in
+is asynchronous and passes through ``bpu_reset_sync`` in the top. The top registers the synchronized reset once more
+into copies that all load on the same edge: one for its own logic, one for the index unit, and beside each bank one
+for the bank's ``rst_n`` and one for the registers beside it. Every register with a reset, the top's included,
+therefore leaves reset on the same edge. Only ``lookup_ready`` is also cleared from the synchronized reset itself, so
+that the port closes one edge earlier. ``hresetn`` is released in
 step with ``hclk``, as AHB-Lite requires, so it is timed as an ``hclk`` input and used directly as the slave's
 synchronous reset. The slave then leaves reset on the same edge as the bus master.
 
@@ -144,8 +147,9 @@ of the reset, lets a credit returned in the reset cycle arrive after the count w
 one request more than its queue holds (design review DR-26).
 
 A lookup accepted between the fall of ``rst_n`` and the synchronized reset taking effect is carried on until a reset
-reaches its valid bit. The top clears all of its own lookup valid bits at the edge that also drops ``lookup_ready``.
-The partitions see their retimed reset one edge later, and the first zero is written by the sweep one edge after that.
+reaches its valid bit. ``lookup_ready`` falls at the first edge after the synchronized reset falls. The registered
+copies, the top's and the partitions', take effect one edge later, and the first zero is written by the sweep one
+edge after that.
 A row that reaches the pins was therefore read before the sweep began, and it is correct. Records accepted in the last
 five cycles before ``lookup_ready`` falls may return no rows.
 
