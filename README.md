@@ -89,6 +89,7 @@ Results go to `build/`, which is not committed.
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS and views |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the locked limits |
 | `doc/` | specification, interface, review table and integration notes |
+| `formal/` | the proof of the credit loop through core resets (`make reset-proof`) |
 | `eco/` | the update-merging revision as a patch on the RTL, applied to a copy by `make merged-rtl` |
 | `runs/` | run table and records |
 
@@ -97,6 +98,7 @@ Results go to `build/`, which is not committed.
 - The base bank's utilization window cannot hold with the outline that the full merge rule needs (review row DR-24): 38.9% as placed against 49 to 51%, listed in `signoff/pending`.
 - The merged hierarchy places 164,137 cells. The full merge rule costs about 15,500 cells a bank where the requirements estimate 2,200, so the merged plan is corrected to 169,960 cells from the measured growth (`make merged-size`).
 - The merged top's ECO stage cannot lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`). Sign-off reads hold as passing. The stage now drops a pass that moves no missed figure before routing it (runs/determinism-1).
+- The specification does not yet state a few reset details that a review of it found missing (review row DR-30): whether the fabric's status copies are cleared or masked while stale, how the waits of the status transfer are derived, and what a queued update does during the sweep.
 - The merged revision's credit loop is proven at a queue depth of 4 only; at 20 the induction did not end in 30 minutes. Its bench case runs at the full depth.
 - The tops' databases do not repeat byte for byte, because the pin access points are numbered in an order that changes from run to run (most likely the order in which the pin access threads finish). Two builds of the base top are equal in DEF, guides and access points by place at every stage (runs/determinism-1).
 - Partition detailed routing is slow (the bank 4,672 s, the merged bank 6,492 s at five threads). Release run 2 traced it to M2 pin access in densely packed rows, not to global congestion; the placement density and layer settings that would test this have not been run (runs/release-2, "Detailed routing time").
