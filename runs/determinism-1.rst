@@ -55,6 +55,13 @@ so ``5_2_detail_route.odb`` and ``6_final.odb`` also differ in a few ids (1 and 
 figures, ``6_final.v``, and the GDS's geometry (KLayout's layout comparison) are equal; ``6_final.spef`` differs only in
 its ``*DATE`` line and the GDS in its record dates.
 
+The merged top shows the same. Its first build (``build/merged``) and its second are equal in every database up to
+``4_cts.odb``, and equal in DEF, guides and access points by place, with other bytes, in ``5_1_global_route.odb`` and
+``5_2_detail_route.odb``. Their ``vars.key`` and ``1_synth.v`` still differed by the paths that ``884cf5d`` removes.
+The second build's ECO ran ``b0ef85d``, and so did a run of that stage on the first build's
+``5_2_detail_route.odb`` (below): the two ``5_3_eco.odb`` are equal in DEF, guides and access points, and their ECO
+reports are equal but for run time.
+
 Pin access inside the tool cannot be given a fixed order from the flow without running global and detailed routing
 on one thread, so the byte difference is left as it is. The comparison goes by content where bytes differ.
 
