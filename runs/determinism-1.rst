@@ -101,3 +101,19 @@ On the merged top's ``5_2_detail_route.odb`` of this run:
 In the earlier form the first repair pass moved hold at FF by 0.3 ps only after it was routed and extracted, and the
 second moved nothing. Its rounds read +6.0 ps on the estimate throughout, which is what the new rule judges. Sign-off
 read the merged top's hold as passing at +5.0 ps in release run 3.
+
+The worst hold path at FF that the stage leaves, in its report of the second build (equal in the first):
+
+.. code-block:: text
+
+   Startpoint: g_bank[0].rows[255]$_DFF_P_
+   Endpoint: g_bank[1].rows[0]$_DFF_P_
+                                307.1   data arrival time
+                                301.2   data required time
+   hold  fast min   worst      6.0 total        0.0
+
+.. image:: img/determinism-1-merged-top.png
+   :width: 700
+
+Not run here: sign-off of either top from these builds, and the old ECO form twice on equal databases.
+
