@@ -115,5 +115,44 @@ The worst hold path at FF that the stage leaves, in its report of the second bui
 .. image:: img/determinism-1-merged-top.png
    :width: 700
 
-Not run here: sign-off of either top from these builds, and the old ECO form twice on equal databases.
+The earlier ECO form
+--------------------
+
+The ECO of ``c40a9ef``, with its two routed repair passes, was run again on the second build's
+``5_2_detail_route.odb`` (equal in content to the first's) and once more on the first build's own database, the same
+bytes, at four threads each. The third run was stopped once its first repair pass had started routing. All three
+logs are equal up to that point, the repair's edits included (617 nets with changed pins), but the number of nets
+left without wires before routing differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``c40a9ef``'s ECO
+     - nets routed again in the first pass
+     - hold at FF after the stage
+     - cells inserted
+     - nets rerouted in all
+   * - first build, in its flow
+     - 780
+     - +6.3 ps
+     - 320
+     - 808
+   * - on the second build's database
+     - 771
+     - +6.2 ps
+     - 315
+     - 789
+   * - on the first build's database again
+     - 786
+     - stopped
+     -
+     -
+
+The resizer strips the wires of a set of nets beyond those it changes, and that set varies from run to run on the
+same bytes at a fixed thread count, so the reroute and every later figure of the stage differ. This is the variance
+that release runs 2 and 3 showed on the merged top (+5.8 and +5.0 ps). It arises inside the tool and is not fixed
+here. With the dropped pass the merged top routes no repair pass and its two builds agree. The base top's two repair
+passes came out equal in content in this run's two builds, which is one sample and no proof that they always will.
+
+Not run here: sign-off of either top from these builds.
 
