@@ -14,7 +14,7 @@ Since release 1.0.1, on `main` and not yet built by a release run:
 
 - Review row DR-26 is closed without an RTL change. A bench case (`test=short_reset`) and a proof (`make reset-proof`) show that a core reset of one cycle restarts the credit loop, and both fail on the hazard that the row states, kept as `tests/cases/dr26_credit_register.patch` (runs/reset-credits-1). The integration notes drop the three-cycle rule for `rst_n`.
 - Flow: the stages hash `vars.key`, the settings without the thread count and without the checkout's and build folder's paths, so a level built at one `NUM_CORES` or in another folder with equal inputs is not rebuilt. The post-route ECO drops a repair pass that improves no missed figure before routing it. These change every stage's hash, so the next release run rebuilds every level.
-- `make compare-builds` compares two builds of a level stage by stage. The base top built twice at four threads is equal in content at every stage. Its databases differ in bytes from global routing on, where the pin access points are numbered in another order (runs/determinism-1).
+- `make compare-builds` compares two builds of a level stage by stage. Each top built twice at four threads is equal in content at every stage. Their databases differ in bytes from global routing on, where the pin access points are numbered in another order (runs/determinism-1).
 
 ## Targets
 
