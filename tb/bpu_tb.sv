@@ -3568,17 +3568,6 @@ module bpu_tb;
     end
   endtask
 
-  task automatic expect_counts(input longint trained, input longint dropped, input string what);
-    logic [31:0] seen_trained;
-    logic [31:0] seen_dropped;
-    wait_cycles(COPY_WAIT);
-    read_counts(seen_trained, seen_dropped);
-    if (seen_trained !== 32'(trained) || seen_dropped !== 32'(dropped)) begin
-      fail($sformatf("short_reset: %s: TRAINED %0d DROPPED %0d, expected %0d and %0d", what, seen_trained,
-                     seen_dropped, trained, dropped));
-    end
-  endtask
-
   // Hold one half of every table and offer two branches more than its credits, then the other half, then release
   // both. A half with a credit too many issues one branch more while it is held, and its queue is offered a push
   // with no free entry. Each hold stays well under the 256 blocked cycles of a discard.
@@ -3596,9 +3585,9 @@ module bpu_tb;
       end
       wait_queues();
       wait_cycles(30);
-      expect_counts(k * probe_count + probe_depth, 0,
-                    $sformatf("%s, %0d branches offered to half (t + %0d) mod 2 while it is held", what,
-                              probe_count, parity));
+      check_counts(k * probe_count + probe_depth, 0,
+                   $sformatf("short_reset: %s, %0d branches offered to half (t + %0d) mod 2 while it is held",
+                             what, probe_count, parity));
       if (k == 0) begin
         ahb_expect(STATUS, 32'h1);
       end
@@ -3608,7 +3597,7 @@ module bpu_tb;
     lookup_mode = LOOKUP_QUEUE;
     wait_cycles(60);
     image_tracking = 1'b0;
-    expect_counts(offered, 0, $sformatf("%s, after the release", what));
+    check_counts(offered, 0, $sformatf("short_reset: %s, after the release", what));
     push_probe_records(CHECK_IMAGE);
     wait_queues();
     wait_cycles(LOOKUP_LATENCY + 2);
@@ -3663,7 +3652,7 @@ module bpu_tb;
       fail($sformatf("short_reset: lookup_ready is %b %0d cycles after release, with %0d cycles of row clearing",
                      lookup_ready, waited, INIT_CYCLES));
     end
-    expect_counts(0, 0, "counts after the reset");
+    check_counts(0, 0, "short_reset: counts after the reset");
     push_probe_records(CHECK_TAG);
     wait_queues();
     wait_cycles(LOOKUP_LATENCY + 2);
