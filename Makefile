@@ -13,6 +13,18 @@ bpu_top_environment := constraints/top.sdc
 
 NUM_CORES ?= 4
 
+# Threads of each level's flow stages, fixed so that a level repeats whatever make -j a run is given. A release run
+# starts the three partitions side by side on the machine's 15 cores, and the merged bank, which leads its longest
+# chain, gets the most (eco.mk).
+bpu_bank_threads ?= 4
+bpu_index_threads ?= 4
+bpu_top_threads ?= 6
+
+# Scheduling priority of the flow stages and sign-off runs of this build folder (nice), so that a release run's
+# longest chain, the merged revision, takes the cores first
+FLOW_NICE ?= 0
+nice_prefix = $(if $(filter-out 0,$(FLOW_NICE)),nice -n $(FLOW_NICE))
+
 # Database that the partitions' views come from: final (routed, extracted) or place (estimates, for runs that stop
 # at placement, such as CI)
 VIEW_STAGE ?= final
@@ -85,13 +97,13 @@ $(1)_layout := flow/layout.tcl flow/$(1)/layout.tcl flow/scripts/stage.tcl
 $(1)_views := $(foreach part,$($(1)_partitions),$(addprefix $(call partition_dir,$(part))/views/$(part),.lef _slow.lib _typical.lib _fast.lib))
 $(1)_orfs_make := MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_orfs) \
-  NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR)) VIEWS_ROOT=$(abspath $(BUILD_DIR)) DONT_USE_CELLS='$(DONT_USE)' \
+  NUM_CORES=$$($(1)_threads) RTL_DIR=$(abspath $(RTL_DIR)) VIEWS_ROOT=$(abspath $(BUILD_DIR)) DONT_USE_CELLS='$(DONT_USE)' \
   $(foreach part,$($(1)_partitions),VIEWS_DIR_$(part)=$(abspath $(call partition_dir,$(part))))
 
 .PHONY: vars-$(1) synth-$(1) place-$(1) check-$(1) clean-$(1) $(addsuffix -$(1),$(STAGES))
 
 # The settings of ORFS's vars, without the thread count that it writes into OPENROAD_ARGS, so that a level built at
-# one NUM_CORES is not rebuilt at another; each stage gets its thread count from the command line. Every later stage
+# one thread count is not rebuilt at another; each stage gets its thread count from the command line. Every later stage
 # hashes vars.key, the same settings with the build folder and the checkout named by placeholders, so that two builds
 # in other folders hash equal inputs alike. ORFS's lists of result files, which depend on what its results folder
 # held when vars ran, are left out.
@@ -115,7 +127,7 @@ $(foreach step,$(STEPS),$(eval $(call stage_rule,$(1),$(step))))
 
 place-$(1): detail_place-$(1)
 	$$(call run_if_changed,$$($(1)_dir)/3_place.png,$$($(1)_dir)/3_place.odb $$($(1)_layout) flow/scripts/picture.tcl,$$($(1)_dir)/logs/3_picture.log,\
-	  LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/picture.tcl)
+	  LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $$($(1)_threads) flow/scripts/picture.tcl)
 
 check-$(1): place-$(1)
 	LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -131,7 +143,7 @@ $(word $(2),$(STAGES))-$(1): $(word $(2),$(PREVIOUS))-$(1)
 	  $$($(1)_dir)/$(word $(2),$(INPUTS)) $$($(1)_dir)/vars.key $$($(1)_sdc) $$($(1)_layout) $$($(1)_views) \
 	  flow/scripts/$(word $(2),$(STAGES)).tcl $$(wildcard flow/$(1)/$(word $(2),$(STAGES)).tcl),\
 	  $$($(1)_dir)/logs/$(basename $(word $(2),$(RESULTS))).log,\
-	  LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/$(word $(2),$(STAGES)).tcl)
+	  LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) $(nice_prefix) $(OPENROAD) -no_init -exit -threads $$($(1)_threads) flow/scripts/$(word $(2),$(STAGES)).tcl)
 endef
 
 # Abstract and timing views of a routed level with its extracted parasitics, each corner in a session of its own: a
@@ -144,7 +156,7 @@ views-$(1): $(if $(filter place,$(VIEW_STAGE)),detail_place-$(1),final-$(1))
 	  $$($(1)_dir)/vars.key $$($(1)_sdc) $$($(1)_layout) flow/scripts/views.tcl,\
 	  $$($(1)_dir)/logs/views.log,\
 	  for corner in fast typical slow; do \
-	    VIEW_STAGE=$(VIEW_STAGE) LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/views.tcl || exit 1; \
+	    VIEW_STAGE=$(VIEW_STAGE) LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) VIEW_CORNER=$$$$corner $(nice_prefix) $(OPENROAD) -no_init -exit -threads $$($(1)_threads) flow/scripts/views.tcl || exit 1; \
 	  done)
 endef
 
@@ -166,7 +178,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 
 # Stage-by-stage comparison of a level with the same level in OTHER_BUILD_DIR, built from equal inputs at the same
-# NUM_CORES: bytes first, then DEF, guides and access points of databases whose bytes differ
+# thread count: bytes first, then DEF, guides and access points of databases whose bytes differ
 COMPARE_LEVEL ?= bpu_top
 OTHER_BUILD_DIR ?=
 .PHONY: compare-builds
@@ -239,44 +251,83 @@ bench-short-reset: bench-build
 	done; \
 	exit $$failed
 
+# Sign-off run of one level, as soon as its own database and views are built. SIGNOFF_FLAGS=--record writes the
+# figures to runs/signoff.csv.
+#
+# With RELEASE=1 the run applies the release bars, which compare the level's figures with runs/signoff.csv, and signoff
+# refuses --record beside them. The figures are therefore renewed first by a run of the checks that give them
+# (record-NAME, in a folder of its own), one at a time since each rewrites the file, and the full run then gives the
+# verdict and the release bars at once. The checks listed give every figure of the file.
+#
+# Under make signoff (SIGNOFF_KEEP_GOING=1) a failed run leaves its status in $(BUILD_DIR)/signoff/failed, so that
+# the runs and checks that follow it still run, and make signoff fails at the end.
+RELEASE ?= 0
+SIGNOFF_FLAGS ?=
+SIGNOFF_KEEP_GOING ?= 0
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,sdc
+signoff_mode = $(if $(filter 1,$(RELEASE)),--release,$(SIGNOFF_FLAGS))
+signoff_failed_dir = $(BUILD_DIR)/signoff/failed
+
+# $(1) run, $(2) command
+define run_signoff
+	@mkdir -p $(signoff_failed_dir); rm -f $(signoff_failed_dir)/$(1)
+	$(2) || { status=$$$$?; echo $$$$status > $(signoff_failed_dir)/$(1); test "$(SIGNOFF_KEEP_GOING)" = 1 || exit $$$$status; }
+endef
+
+# $(1) target suffix, $(2) configuration, $(3) databases and views, $(4) runs that the full run reads, $(5) nice prefix
+define signoff_rule
+.PHONY: signoff-$(1) record-$(1)
+signoff-$(1): $(3) $(4) $(if $(filter 1,$(RELEASE)),record-$(1))
+	$$(call run_signoff,$(2),$(5) signoff run signoff/$(2).toml -j $$(SIGNOFF_CORES) $$(signoff_mode))
+
+record-$(1): $(3)
+	$$(call run_signoff,record-$(2),flock runs/signoff.csv $(5) signoff run signoff/$(2).toml --record --only $(RECORD_CHECKS) \
+	  -j $$(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/record-$(2))
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call signoff_rule,$(level),$(level),views-$(level),,$(nice_prefix))))
+$(eval $(call signoff_rule,bpu_top,bpu_top,final-bpu_top,$(addprefix signoff-,$(PARTITIONS)),$(nice_prefix)))
+
+# Own checks that need no sign-off run
+.PHONY: early-checks base-checks base-views
+early-checks: $(addprefix stitch-,$(LEVELS)) merged-rtl
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory xcheck || failed=1; \
+	formal/reset_proof.sh $(MERGED_DIR)/rtl || failed=1; \
+	exit $$failed
+
+# The base hierarchy's own checks, which read the sign-off runs' netlists, parasitics and drop, and its hand-off views
+base-views: views-bpu_top
+
+base-checks: $(addprefix signoff-,$(LEVELS)) base-views
+	@failed=0; \
+	$(MAKE) --no-print-directory -k targets flat-timing clock-skew partition-drop || failed=1; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
+	exit $$failed
+
+# Every level of both revisions from synthesis to GDS, the sign-off run of each, the own checks of each hierarchy and
+# the hand-off views, in one make so that make -j runs them side by side. The merged revision is named first and built
+# at full priority, since its bank, top and top's sign-off run are the longest chain, and the base revision at
+# BASE_NICE. Every step runs, and the target fails at the end if any of them failed. SIGNOFF_REVISIONS=base leaves the
+# merged revision out.
+SIGNOFF_REVISIONS ?= base merged
+BASE_NICE ?= 5
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	rm -rf $(signoff_failed_dir); \
+	$(MAKE) --no-print-directory -k SIGNOFF_KEEP_GOING=1 FLOW_NICE=$(BASE_NICE) \
+	  $(if $(filter merged,$(SIGNOFF_REVISIONS)),merged-checks-all) base-checks early-checks || failed=1; \
+	if ls $(signoff_failed_dir)/* > /dev/null 2>&1; then \
+	  echo "Failed sign-off runs: $$(ls $(signoff_failed_dir) | tr '\n' ' ')"; failed=1; \
+	fi; \
+	exit $$failed
+
 include ci.mk
 include eco.mk
 include targets.mk
 include pins.mk
 include handoff.mk
 include formal.mk
-
-# Sign-off run of one level, as soon as its own database and views are built. A partition's run needs nothing of the
-# top, so under make -j it goes on while the top is built. SIGNOFF_FLAGS=--record writes the figures to runs/.
-SIGNOFF_FLAGS ?=
-.PHONY: $(addprefix signoff-,$(LEVELS))
-define signoff_rule
-signoff-$(1): $(2)
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS)
-endef
-$(foreach level,$(PARTITIONS),$(eval $(call signoff_rule,$(level),views-$(level))))
-$(eval $(call signoff_rule,bpu_top,final-bpu_top))
-
-# Every level of both revisions from synthesis to GDS, the sign-off run of each, the own checks of each hierarchy and
-# the hand-off views. Every step runs, and the target fails at the end if any of them failed. With make -j3 the
-# partitions are built side by side, and their sign-off runs go on while the tops are built. SIGNOFF_REVISIONS=base
-# leaves the merged revision out.
-SIGNOFF_REVISIONS ?= base merged
-.PHONY: signoff
-signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(LEVELS)) \
-	  $(if $(filter merged,$(SIGNOFF_REVISIONS)),merged-signoff-bpu_bank merged-signoff-bpu_top) || failed=1; \
-	$(MAKE) --no-print-directory -k targets flat-timing clock-skew partition-drop || failed=1; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
-	done; \
-	$(MAKE) --no-print-directory xcheck || failed=1; \
-	$(MAKE) --no-print-directory reset-proof || failed=1; \
-	$(MAKE) --no-print-directory handoff || failed=1; \
-	if [ -n "$(filter merged,$(SIGNOFF_REVISIONS))" ]; then \
-	  $(MAKE) --no-print-directory -k merged-frozen merged-checks || failed=1; \
-	  $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(MERGED_DIR)/handoff HANDOFF_TOP_SIGNOFF=bpu_top-merged HANDOFF_SIGNOFF_DIR=$(BUILD_DIR)/signoff \
-	    BUILD_DIR=$(MERGED_DIR) RTL_DIR=$(MERGED_DIR)/rtl REUSED_PARTITIONS='$(MERGED_REUSED)' REUSED_BUILD_DIR=$(BUILD_DIR) || failed=1; \
-	fi; \
-	exit $$failed

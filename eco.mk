@@ -4,8 +4,11 @@
 
 MERGED_DIR := $(BUILD_DIR)/merged
 MERGED_REUSED := bpu_index
+MERGED_NICE ?= 0
+MERGED_THREADS ?= bpu_bank_threads=7
 MERGED_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(MERGED_DIR) RTL_DIR=$(MERGED_DIR)/rtl \
-  REUSED_PARTITIONS='$(MERGED_REUSED)' REUSED_BUILD_DIR=$(BUILD_DIR)
+  REUSED_PARTITIONS='$(MERGED_REUSED)' REUSED_BUILD_DIR=$(BUILD_DIR) FLOW_NICE=$(MERGED_NICE) $(MERGED_THREADS)
+merged_nice_prefix = $(if $(filter-out 0,$(MERGED_NICE)),nice -n $(MERGED_NICE))
 
 .PHONY: merged-rtl merged-synth-bpu_bank merged-bench merged-final-bpu_bank merged-final-bpu_top \
   merged-signoff-bpu_bank merged-signoff-bpu_top merged-frozen merged-frozen-cases merged-checks merged-signoff
@@ -40,12 +43,12 @@ merged-final-bpu_bank: merged-rtl
 merged-final-bpu_top: merged-final-bpu_bank views-bpu_index
 	$(MERGED_MAKE) final-bpu_top
 
-# Sign-off runs of the merged revision. Their [frozen] start is the base's final database.
-merged-signoff-bpu_bank: merged-final-bpu_bank final-bpu_bank
-	signoff run signoff/bpu_bank-merged.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-merged-signoff-bpu_top: merged-final-bpu_top final-bpu_top
-	signoff run signoff/bpu_top-merged.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# Sign-off runs of the merged revision. Their [frozen] start is the base's final database, and the top's run reads
+# the runs of the partitions that it places.
+$(eval $(call signoff_rule,merged-bpu_bank,bpu_bank-merged,merged-final-bpu_bank final-bpu_bank,,$(merged_nice_prefix)))
+$(eval $(call signoff_rule,merged-bpu_top,bpu_top-merged,merged-final-bpu_top final-bpu_top,signoff-merged-bpu_bank signoff-bpu_index,$(merged_nice_prefix)))
+merged-signoff-bpu_bank: signoff-merged-bpu_bank
+merged-signoff-bpu_top: signoff-merged-bpu_top
 
 # Macro placement and power grid of each merged level against the base's final database
 FROZEN_CASES := $(MERGED_DIR)/frozen-cases
@@ -81,6 +84,19 @@ merged-checks:
 	$(MAKE) --no-print-directory -k targets TARGETS_REVISION=merged TARGETS_DIR=$(MERGED_DIR)/targets \
 	  ODB_bpu_bank=$(MERGED_DIR)/bpu_bank/3_place.odb ODB_bpu_top=$(MERGED_DIR)/bpu_top/3_place.odb || failed=1; \
 	$(MAKE) --no-print-directory -k flat-timing clock-skew TARGETS_DIR=$(MERGED_DIR)/targets $(merged_flat) || failed=1; \
+	exit $$failed
+
+# The merged hierarchy's own checks and hand-off views, which read its sign-off runs' netlists and parasitics. The
+# top's views are written while its sign-off runs go on.
+.PHONY: merged-views merged-checks-all
+merged-views: merged-final-bpu_top
+	$(MERGED_MAKE) views-bpu_top
+
+merged-checks-all: signoff-merged-bpu_top signoff-merged-bpu_bank signoff-bpu_index merged-views
+	@failed=0; \
+	$(MAKE) --no-print-directory -k merged-frozen merged-checks || failed=1; \
+	$(MERGED_MAKE) handoff HANDOFF_DIR=$(MERGED_DIR)/handoff HANDOFF_TOP_SIGNOFF=bpu_top-merged \
+	  HANDOFF_SIGNOFF_DIR=$(BUILD_DIR)/signoff || failed=1; \
 	exit $$failed
 
 # The merged revision's sign-off runs and own checks. Every step runs, and the target fails at the end if one failed.

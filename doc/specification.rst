@@ -296,6 +296,15 @@ and read-modify-write logic of each table sit at those pin edges, and the half m
 under the row pins. The bank's outline, pins, macro placement and power grid are set once for the base and kept for the
 merged revision, so this region is sized for the merged netlist from the start.
 
+Placement and global routing in the partitions follow the cells' pin access on M2. The placer's target density is the
+level's utilization plus 0.12, at most 0.62, where the utilization counts the movable cells with their padding over
+the core outside the SRAMs, their halos and the taps. The base bank at about 0.35 is then placed at about 0.47, so its
+cells spread evenly over the southern logic instead of packing into rows at 0.62 with empty space between them. The
+index unit at about 0.49 is placed at about 0.61 and the merged bank stays at 0.62. Global routing leaves 60% of the M2
+tracks and 45% of the M3 tracks to the detailed router, against 20% on M4 and 15% on M5 and M6, so the longer wires
+run on M4 and above and M2 is left for the short connections at the cell pins. The top keeps a fixed density of 0.62
+for its own cells and a uniform 25% on M2 to M7.
+
 Clock tree
 ----------
 

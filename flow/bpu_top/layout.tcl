@@ -13,12 +13,15 @@ set partition_grid {0.432 2.16}
 
 # Signals route up to M7, and the supply pins are the M9 straps
 set max_routing_layer M7
+set routing_layer_adjustments {}
 set power_pin_layer M9
 
 # Placement
 # The routability estimate reads every gcell over the partitions as full, since they block M1 to M6, and spends ten
 # minutes inflating cells that fill 1% of the rest of the core.
 set routability_driven 0
+# The top places its own few hundred cells between the partitions at the fixed density
+set place_density_allowance {}
 set register_reach 30.0
 set ahb_fill 0.5
 

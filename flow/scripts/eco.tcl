@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 # Route within the level's layers, with the settings of detailed routing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set route_arguments [list -droute_end_iter 64 -verbose 1 -output_drc $report_dir/5_3_eco.drc.rpt]
 if {[file exists flow/$level/detail_route.tcl]} {
   source flow/$level/detail_route.tcl

@@ -21,8 +21,37 @@ foreach inst $held_cells {
   $inst setPlacementStatus FIRM
 }
 
+# Derive the target density from the movable cells' share, with their padding, of the core outside the fixed
+# instances and their halos
+set density $place_density
+if {$place_density_allowance ne ""} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set movable 0.0
+  set fixed 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set width [expr {$width + [$halo xMin] + [$halo xMax]}]
+      set height [expr {$height + [$halo yMin] + [$halo yMax]}]
+    }
+    if {[$inst isFixed]} {
+      set fixed [expr {$fixed + double($width) * $height}]
+    } else {
+      set movable [expr {$movable + double($width + $cell_padding * [$site getWidth]) * $height}]
+    }
+  }
+  set core [$block getCoreArea]
+  set utilization [expr {$movable / (double([$core dx]) * [$core dy] - $fixed)}]
+  set density [expr {min($place_density, $utilization + $place_density_allowance)}]
+  puts [format "Utilization %.3f with padding, target density %.3f" $utilization $density]
+}
+
 # Spread the cells with timing and, unless the level says otherwise, routing in view
-global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] -density $place_density
+global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] -density $density
 
 # Release the held cells to legalization and repair
 foreach inst $held_cells {

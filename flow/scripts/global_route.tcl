@@ -6,6 +6,9 @@ open_corner_stage 4_cts.odb
 # Route signals and the clock within the level's layers, with part of each layer's tracks kept for the detailed router
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 if {[file exists flow/$level/global_route.tcl]} {
   source flow/$level/global_route.tcl
 }
