@@ -69,8 +69,6 @@ def main():
             failed = True
             continue
         first = passes[0]
-        if slack:
-            print("  after routing (ps): " + ", ".join(f"{name} {value:+.1f}" for name, value in slack.items()))
         by_layer = {layer: sum(kinds.values()) for layer, kinds in first["layers"].items()}
         print(f"{path}: {threads} threads, {len(passes)} passes")
         print("  pass  elapsed_s  cpu_s  violations")
@@ -86,6 +84,8 @@ def main():
         print("  first pass by kind: " + ", ".join(f"{kind} {count}" for kind, count in kinds.items() if count))
         m2 = first["layers"].get("M2", {})
         print("  first pass on M2: " + ", ".join(f"{kind} {count}" for kind, count in m2.items() if count))
+        if slack:
+            print("  after routing (ps): " + ", ".join(f"{name} {value:+.1f}" for name, value in slack.items()))
     sys.exit(1 if failed else 0)
 
 

@@ -14,6 +14,8 @@ Since release 1.0.1, on `main` and not yet built by a release run:
 
 - Review row DR-26 is closed without an RTL change. A bench case (`test=short_reset`) and a proof (`make reset-proof`) show that a core reset of one cycle restarts the credit loop, and both fail on the hazard that the row states, kept as `tests/cases/dr26_credit_register.patch` (runs/reset-credits-1). The integration notes drop the three-cycle rule for `rst_n`.
 - Flow: the stages hash `vars.key`, the settings without the thread count and without the checkout's and build folder's paths, so a level built at one `NUM_CORES` or in another folder with equal inputs is not rebuilt. The post-route ECO drops a repair pass that improves no missed figure before routing it. These change every stage's hash, so the next release run rebuilds every level.
+- Partitions: the placer's target density follows each level's utilization, and global routing keeps more of M2 and M3 free for the detailed router (specification, "Floorplan"; runs/routing-time-1).
+- Release schedule: each level's thread count is fixed in the Makefile (bank 4, merged bank 7, index unit 4, top 6), so a level repeats under any `make -j`. `make signoff` is one make that builds the merged revision at full priority and the base at `nice 5`, and runs every sign-off run and own check as soon as its inputs are there. With `RELEASE=1` each level gets one `--release` run, after a recorded run of the checks that give its figures, since `signoff` refuses `--record` beside `--release`.
 - `make compare-builds` compares two builds of a level stage by stage. Each top built twice at four threads is equal in content at every stage. Their databases differ in bytes from global routing on, where the pin access points are numbered in another order (runs/determinism-1).
 
 ## Targets
@@ -70,7 +72,7 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make bench-short-reset` | the bench's short core reset case alone, one-cycle and two-cycle pulses in runs of their own |
 | `make compare-builds OTHER_BUILD_DIR=DIR` | each stage of `COMPARE_LEVEL` (default `bpu_top`) against the same level in another build folder: bytes, and for databases whose bytes differ their DEF, guides and access points |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
-| `make -j5 signoff NUM_CORES=5 SIGNOFF_CORES=6` | both revisions at every level from synthesis to GDS, the sign-off run of each level as soon as its views are built (`signoff-bpu_bank` and the like run one), then the targets, flat timing, clock tree, scan shift and four-state checks and the hand-off views of both revisions (`SIGNOFF_REVISIONS=base` leaves the merged one out); release run 3 took about five and a half hours on 15 cores, and the target fails at the end if any step failed (`SIGNOFF_FLAGS=--record` writes the figures to runs/) |
+| `make -j6 -O signoff RELEASE=1 SIGNOFF_CORES=4` | both revisions at every level from synthesis to GDS in one make: each level's figures recorded to runs/signoff.csv by its figure checks (`record-bpu_bank` and the like), then its `--release` run (`signoff-bpu_bank` and the like), the targets, flat timing, clock tree, drop, scan shift, four-state and reset-proof checks and the hand-off views of both revisions. The merged revision runs first and at full priority (`SIGNOFF_REVISIONS=base` leaves it out). Without `RELEASE=1` each level gets one plain sign-off run (`SIGNOFF_FLAGS=--record` writes its figures). The target fails at the end if any step failed, and a failed sign-off run leaves its status in `build/signoff/failed`. |
 | `make merged-rmw-paths` | the worst setup path at SS of each read-modify-write and fold region of the merged bank, from its routed database |
 
 Results go to `build/`, which is not committed.
