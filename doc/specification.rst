@@ -107,11 +107,44 @@ The held word is a register of its own, apart from the registers that software w
 It loads only when a transfer starts, with no request up and the acknowledge low, and it has no reset. A reset of the
 sending side that cuts a transfer lowers the request but leaves the word as it is, so the receiving side, which may
 still take the cut request, takes either the word of the last complete transfer or the word of the cut one, never a mix
-of their bits. After its reset the sending side waits before it starts a new transfer until the cut request must have
-been answered: four ``hclk`` cycles for the configuration and seven ``clk`` cycles for the status. The receiving side
-ignores a word that arrives while it is itself in reset. A core reset thus never leaves the fabric with a mixed count,
-and a fabric reset never leaves the core with a mixed threshold. During a long fabric reset no transfer completes, and
-the core keeps using the configuration that it last received, which software wrote before the reset.
+of their bits. The receiving side ignores a word that arrives while it is itself in reset. A core reset thus never
+leaves the fabric with a mixed count, and a fabric reset never leaves the core with a mixed threshold. During a long
+fabric reset no transfer completes, and the core keeps using the configuration that it last received, which software
+wrote before the reset.
+
+After its reset the sending side waits before it loads a new word, until nothing of the cut request can be left in the
+loop. The reset lowers the request at its first edge. The receiving side follows it through the two stages of its
+request synchronizer and its acknowledge register, and the acknowledge then returns through the two stages of the
+sending side's acknowledge synchronizer. Counted from the edge that lowered the request, the loop is empty after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - step
+     - configuration (sent on ``hclk``)
+     - status (sent on ``clk``)
+   * - receiving side lowers its acknowledge, three cycles of its own clock
+     - 3 x 1.25 = 3.75 ns
+     - 3 x 2.0 = 6.0 ns
+   * - the same in whole cycles of the sending clock
+     - 2 (4.0 ns)
+     - 5 (6.25 ns)
+   * - acknowledge synchronizer of the sending side
+     - 2
+     - 2
+   * - loop empty
+     - 4 ``hclk`` cycles
+     - 7 ``clk`` cycles
+
+The sending side therefore counts four ``hclk`` cycles (configuration) or seven ``clk`` cycles (status) from its first
+edge out of reset before it may load a word. The reset lasts at least one cycle, so the first new word is loaded at
+least five ``hclk`` or eight ``clk`` edges after the request fell, one more than the table needs. The spare cycle
+covers a synchronizer stage that samples the acknowledge just as it falls. At every load of the held word, in normal
+operation and after either reset, both request stages and the acknowledge of the receiving side and the first
+acknowledge stage of the sending side are therefore 0 (the second stage is 0 by the load condition itself). A word
+loaded sooner could change while the receiving side still takes the cut request, and the sending side could take the
+late acknowledge of the cut request as the answer to its new one.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -121,14 +154,36 @@ Each table half then writes zero to its 128 rows, which takes 128 cycles, and th
 of its halves are done. ``lookup_ready`` rises once every bank reports ``init_done`` and a configuration transfer has
 completed after the reset. Until then the top ignores the lookup and retire inputs. The AHB slave keeps working.
 
+No update waits in a queue during this sweep. The queues and the read-modify-write registers are cleared on the edge
+at which the reset takes effect, so an update queued then is never written and its credit comes back through the
+count reset, not through ``credit_return``. An update in its write cycle at that edge is written, and the sweep then
+overwrites its row. No new update reaches a half before the sweep ends, because every stage from the retire inputs to
+the queues is cleared on the same edge and the retire inputs are ignored until ``lookup_ready`` rises. The sweep has
+the write port of the half in every one of its cycles, and the queue does not stop for it. An update that reached a
+half during the sweep would therefore still read its row, and the sweep's write would replace its own, so the update
+would be lost with its credit returned and no discard counted. This is why the bank must receive no update before it
+reports ``init_done``.
+
+The core reset also clears the blocked count of every half (see Discarded updates). The count would reach zero in the
+sweep in any case, because no lookup reads a half and no update is queued, so after the reset a half discards only
+after 256 blocked cycles in a row that all follow the rise of ``lookup_ready``.
+
 While the core is in reset, its side of the status transfer is in reset too and sends nothing, so the fabric's copies
 of ``STATUS``, ``TRAINED`` and ``DROPPED`` would keep showing a ready core and the counts from before the reset. You
-could then reset the core, poll ``STATUS`` and go on before the tables are cleared. The top therefore sets a flag in
-the core clock domain at the core reset and clears it when the first status transfer after the reset starts. The AHB
-slave synchronizes the flag and holds its copies at zero while it is set. The flag outlasts the reset by the sending
-side's seven idle cycles, so the shortest reset still reaches the fabric side, and a word that the fabric takes
-from a transfer that the reset cut is cleared. The first transfer after the reset carries a core that is not ready and
-zero counts, so ``STATUS`` reads 1 again only after ``lookup_ready`` has risen.
+could then reset the core, poll ``STATUS`` and go on before the tables are cleared. The top therefore sets a stale flag
+in the core clock domain at the first edge of the core reset and clears it one edge after the first status request
+after the reset has risen. After a one-cycle reset the flag is set for nine ``clk`` cycles (11.25 ns), the seven idle
+cycles of the sending side and two more in which it loads a word and raises the request, so even the shortest reset
+reaches the fabric side. The AHB slave synchronizes the flag in two ``hclk`` stages.
+
+While the synchronized flag is set, the slave clears its copies rather than masking them. Every ``hclk`` edge loads
+zero into ``STATUS``, ``TRAINED`` and ``DROPPED`` and drops any word that a transfer brings in that cycle, so a word
+that the fabric takes from a transfer that the reset cut is cleared at the next edge. When the flag falls, the copies
+hold zero and never a word from before the reset. The first request after the reset rises one ``clk`` cycle before
+the flag falls, and both cross by two synchronizer stages, so the fabric sees the request no later than the fall. Its
+word arrives either in the last ``hclk`` cycle of the flag, and is dropped, or in the first cycle after it, and is
+taken, depending on the phase of the two clocks. The copies read zero in both cases, because that word carries a core
+that is not ready and zero counts. ``STATUS`` reads 1 again only after ``lookup_ready`` has risen.
 
 A fabric reset alone returns ``CONTROL`` and ``THRESHOLD`` to their reset values and clears the status copies. The
 core keeps running and keeps its counts, and it takes the reset configuration with the next transfer. A transfer that
