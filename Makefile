@@ -187,8 +187,8 @@ bench_design = python3 -c 'import json, sys, functools; print(" ".join(functools
 BENCH_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell $(bench_design) files))
 BENCH_RUNS = $(shell $(bench_design) bench plusargs)
 
-# The queue check names signals inside the design, so a netlist bench is built with BENCH_DEFINES empty
-BENCH_DEFINES ?= +define+BPU_TB_QUEUE_CHECK
+# The queue and transfer checks name signals inside the design, so a netlist bench is built with BENCH_DEFINES empty
+BENCH_DEFINES ?= +define+BPU_TB_QUEUE_CHECK +define+BPU_TB_TRANSFER_CHECK
 
 .PHONY: bench bench-build bench-short-reset
 bench-build:

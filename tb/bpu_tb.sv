@@ -24,10 +24,12 @@ module bpu_tb;
   localparam real HCLK_PERIOD_NS = 2.0;
   localparam real HCLK_OFFSET_NS = 0.377;
   localparam int CUT_TRIALS = 6;
+  localparam int SHORT_FABRIC_TRIALS = 12;
   localparam int CUT_RESET_CYCLES = 60;
   localparam int LONG_RESET_CYCLES = 2000;
   localparam int STATUS_CLEAR_HCLK = 3;
   localparam int SHORT_RESET_TRIALS = 6;
+  localparam int STALE_READS = 32;
 
   // Register offsets
   localparam logic [7:0] CONTROL = 8'h00;
@@ -619,7 +621,13 @@ module bpu_tb;
   logic [1:0]               queue_push [HALVES];
   logic                     queue_reset_n [HALVES];
   logic                     queue_discard [HALVES];
+  logic                     queue_sweep [HALVES];
+  logic                     queue_blocked [HALVES];
+  logic                     queue_blocking [HALVES];
+  logic                     queue_reset_before [HALVES];
   longint                   pushes_checked = 0;
+  longint                   sweep_cycles_checked = 0;
+  longint                   blocked_at_reset = 0;
   longint                   discards_seen = 0;
   int                       full_at_fall = 0;
   int                       fewest_at_fall = 0;
@@ -632,6 +640,9 @@ module bpu_tb;
       assign queue_push[8 * NUMBER + 2 * j + b]    = dut.BANK.g_table[j].g_half[b].u_half.u_queue.push_valid; \
       assign queue_reset_n[8 * NUMBER + 2 * j + b] = dut.BANK.g_table[j].g_half[b].u_half.u_queue.rst_n; \
       assign queue_discard[8 * NUMBER + 2 * j + b] = dut.BANK.g_table[j].g_half[b].u_half.u_queue.discard; \
+      assign queue_sweep[8 * NUMBER + 2 * j + b]   = !dut.BANK.init_done; \
+      assign queue_blocked[8 * NUMBER + 2 * j + b] = |dut.BANK.g_table[j].g_half[b].u_half.u_queue.blocked_count; \
+      assign queue_blocking[8 * NUMBER + 2 * j + b] = dut.BANK.g_table[j].g_half[b].u_half.u_queue.blocked; \
     end \
   end
 
@@ -664,12 +675,78 @@ module bpu_tb;
           fail($sformatf("table %0d half %0d offered a push beyond its %0d entries (%0d valid, %0d offered)", h / 2,
                          h % 2, QUEUE_ENTRIES, entries, pushes));
         end
+
+        // Hold no update while the rows are cleared
+        if (queue_sweep[h] === 1'b1) begin
+          sweep_cycles_checked++;
+          if (entries + pushes > 0) begin
+            fail($sformatf("table %0d half %0d holds %0d updates and is offered %0d while it clears its rows",
+                           h / 2, h % 2, entries, pushes));
+          end
+        end
       end
+
+      // Start from a blocked count of 0 after every reset edge
+      if (monitor_on && queue_reset_n[h] === 1'b0 && queue_reset_before[h] === 1'b1 &&
+          (queue_blocked[h] === 1'b1 || queue_blocking[h] === 1'b1)) begin
+        blocked_at_reset++;
+      end
+      if (monitor_on && queue_reset_before[h] === 1'b0 && queue_blocked[h] !== 1'b0) begin
+        fail($sformatf("table %0d half %0d has a blocked count after a core reset edge", h / 2, h % 2));
+      end
+      queue_reset_before[h] = queue_reset_n[h];
     end
     if (cycle == pulse_fall_cycle) begin
       full_at_fall = full;
       fewest_at_fall = fewest;
       discards_at_fall = discards_seen;
+    end
+  end
+`endif
+
+`ifdef BPU_TB_TRANSFER_CHECK
+  // Transfer check by name inside the design, left out of a gate-level build as the queue check is.
+  // A source may load its held word only when no part of an earlier request is still in the loop: both stages of
+  // the sink's request synchronizer, the sink's acknowledge and the first stage of the source's acknowledge
+  // synchronizer are 0. After a reset that cuts a request this holds only if the source waits long enough.
+  longint config_captures_checked = 0;
+  longint status_captures_checked = 0;
+  longint stale_cycles_checked = 0;
+  bit     stale_before = 1'b0;
+
+  always @(negedge hclk) begin
+    logic [3:0] loop;
+    loop = {dut.u_config_sink.u_request_sync.stage1, dut.u_config_sink.u_request_sync.stage2,
+            dut.u_config_sink.acknowledge, dut.u_ahb.u_config_source.u_acknowledge_sync.stage1};
+    if (ahb_monitor_on && dut.u_ahb.u_config_source.capture === 1'b1) begin
+      config_captures_checked++;
+      if (loop !== 4'b0) begin
+        fail($sformatf("configuration source loads a word with its loop at %b (sink request stages, acknowledge, %s",
+                       loop, "source acknowledge stage)"));
+      end
+    end
+
+    // Clear the status copies at every edge with the stale flag set
+    if (ahb_monitor_on && stale_before) begin
+      stale_cycles_checked++;
+      if ({dut.u_ahb.status_ready, dut.u_ahb.status_trained, dut.u_ahb.status_dropped} !== 65'b0) begin
+        fail($sformatf("status copies %b %h %h after an hclk edge with the stale flag set", dut.u_ahb.status_ready,
+                       dut.u_ahb.status_trained, dut.u_ahb.status_dropped));
+      end
+    end
+    stale_before = (dut.u_ahb.status_stale_sync === 1'b1);
+  end
+
+  always @(negedge clk) begin
+    logic [3:0] loop;
+    loop = {dut.u_ahb.u_status_sink.u_request_sync.stage1, dut.u_ahb.u_status_sink.u_request_sync.stage2,
+            dut.u_ahb.u_status_sink.acknowledge, dut.u_status_source.u_acknowledge_sync.stage1};
+    if (monitor_on && dut.u_status_source.capture === 1'b1) begin
+      status_captures_checked++;
+      if (loop !== 4'b0) begin
+        fail($sformatf("status source loads a word with its loop at %b (sink request stages, acknowledge, %s",
+                       loop, "source acknowledge stage)"));
+      end
     end
   end
 `endif
@@ -1606,7 +1683,25 @@ module bpu_tb;
     wait_cycles(2 + trial / 4);
     rst_n = 1'b1;
 
-    // The copy may show the count from before until the reset reaches the fabric side, then 0 for good
+    // Read TRAINED in every hclk cycle past the first status transfer after the reset. The copy may show the
+    // count from before until the reset reaches the fabric side, then 0 for good, also once the stale flag clears.
+    for (int i = 0; i < STALE_READS; i++) begin
+      ahb_push(1'b0, TRAINED, 32'h0, 1'b0);
+    end
+    ahb_execute();
+    zero_seen = 1'b0;
+    foreach (ahb_read_data[i]) begin
+      if (ahb_read_data[i] != 0 && (zero_seen || ahb_read_data[i] != trained)) begin
+        fail($sformatf("short reset %0d: TRAINED read %h in read %0d of %0d back to back after the fall", trial,
+                       ahb_read_data[i], i, STALE_READS));
+      end
+      zero_seen |= (ahb_read_data[i] == 0);
+    end
+    if (!zero_seen) begin
+      fail($sformatf("short reset %0d: TRAINED never read 0 in %0d reads back to back", trial, STALE_READS));
+    end
+
+    // Read it again every other cycle
     zero_seen = 1'b0;
     for (int i = 0; i < 16; i++) begin
       ahb_read(TRAINED, value);
@@ -1787,6 +1882,29 @@ module bpu_tb;
     for (int trial = 0; trial < CUT_TRIALS; trial++) begin
       cut_configuration(trial);
     end
+
+    $display("fabric_reset: one-cycle fabric resets at each point of a configuration transfer");
+    for (int trial = 0; trial < SHORT_FABRIC_TRIALS; trial++) begin
+      short_fabric_reset(trial);
+    end
+  endtask
+
+  // Pulse hresetn for one hclk cycle, one cycle later in each trial, so that some pulse cuts a request that the
+  // core has not answered yet. The core must then take the reset word.
+  task automatic short_fabric_reset(input int trial);
+    logic [31:0] trained;
+    logic [31:0] dropped;
+    configure(THRESHOLD, 32'hD9);
+    read_counts(trained, dropped);
+    repeat (trial) @(negedge hclk);
+    hresetn = 1'b0;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    wait_cycles(COPY_WAIT);
+    ahb_expect(THRESHOLD, THRESHOLD_RESET);
+    probe_threshold();
+    check_counts(longint'(trained) + 1, longint'(dropped),
+                 $sformatf("threshold 38 in use after a one-cycle fabric reset at offset %0d", trial));
   endtask
 
   // Retire taken, correctly predicted branches with sums on both sides of the old and the reset threshold
@@ -4059,6 +4177,14 @@ module bpu_tb;
     end
     $display("%s: %0d cycles, %0d lookups taken, %0d rows checked, %0d branches offered", test_name,
              cycle, lookups_accepted, rows_seen, offered);
+`ifdef BPU_TB_QUEUE_CHECK
+    $display("%s: %0d half-cycles of row clearing checked empty, %0d halves blocked at a reset edge", test_name,
+             sweep_cycles_checked, blocked_at_reset);
+`endif
+`ifdef BPU_TB_TRANSFER_CHECK
+    $display("%s: %0d configuration and %0d status loads checked with the loop idle, %0d stale hclk cycles",
+             test_name, config_captures_checked, status_captures_checked, stale_cycles_checked);
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
