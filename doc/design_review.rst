@@ -304,9 +304,28 @@ short core reset, made from the requirements and the specification alone after D
        is set, does not derive the four- and seven-cycle waits of the status transfer, and does not say what a queued
        update does during the sweep or whether the blocked count is reset.
      - low
-     - Not yet written into the specification.
-     - nothing yet, since the specification gives no rule for these cases to be judged against
-     - open
+     - The specification ("Configuration and status transfers", "Reset of one domain") now states each detail as the
+       RTL behaves. While the synchronized stale flag is set, every ``hclk`` edge clears the status copies and drops
+       any word that arrives, so they hold zero when it falls. The waits are the receiving side's three cycles
+       (two synchronizer stages and the acknowledge register), rounded up to two ``hclk`` or five ``clk`` cycles,
+       plus the two stages of the sending side's acknowledge synchronizer, and a reset of at least one cycle gives
+       one to spare. No update is queued during the sweep, because the queues and every stage from the retire inputs
+       are cleared on the reset edge and retires wait for ``lookup_ready``. An update that reached a half during the
+       sweep would be lost to the sweep's write with its credit returned. The core reset clears the blocked count,
+       which the sweep would clear anyway.
+     - ``test=core_reset,short_reset`` and ``test=fabric_reset`` under ``make bench``, on both revisions. The
+       transfer check (``BPU_TB_TRANSFER_CHECK``) finds the copies zero after every edge with the flag set, and each
+       held word loaded only with its handshake idle, over one-cycle fabric resets at twelve offsets and the short
+       core resets. The queue check (``BPU_TB_QUEUE_CHECK``) finds no update held or offered in a half while it
+       clears its rows, and no blocked count after a reset edge. ``TRAINED`` is read back to back across the first
+       status transfer after each short core reset. Bad inputs ``tests/cases/dr30_status_masked.patch``,
+       ``dr30_config_settle.patch``, ``dr30_status_settle.patch``, ``dr30_update_register.patch`` and
+       ``dr30_blocked_kept.patch`` (runs/own-checks, "Reset details")
+     - closed, bench passes at ``e3c99f9`` on both revisions and fails on each patch. These checks reach inside the
+       design, so they run under ``make bench`` only, never in sign-off. Open for two parts: the bank's handling of
+       an update that arrives during the sweep is stated but not checked, because no input at the top's ports can
+       make one arrive, and the last cycle of each wait and its spare cycle cover synchronizer stages that resolve
+       late, which RTL simulation never shows (waits of two and five cycles pass the bench)
 
 Items settled in design
 -----------------------

@@ -115,7 +115,8 @@ wrote before the reset.
 After its reset the sending side waits before it loads a new word, until nothing of the cut request can be left in the
 loop. The reset lowers the request at its first edge. The receiving side follows it through the two stages of its
 request synchronizer and its acknowledge register, and the acknowledge then returns through the two stages of the
-sending side's acknowledge synchronizer. Counted from the edge that lowered the request, the loop is empty after:
+sending side's acknowledge synchronizer. Counted from the edge that lowered the request, the sending side may load
+its next word after:
 
 .. list-table::
    :header-rows: 1
@@ -133,18 +134,20 @@ sending side's acknowledge synchronizer. Counted from the edge that lowered the 
    * - acknowledge synchronizer of the sending side
      - 2
      - 2
-   * - loop empty
+   * - first load of a new word
      - 4 ``hclk`` cycles
      - 7 ``clk`` cycles
 
 The sending side therefore counts four ``hclk`` cycles (configuration) or seven ``clk`` cycles (status) from its first
 edge out of reset before it may load a word. The reset lasts at least one cycle, so the first new word is loaded at
-least five ``hclk`` or eight ``clk`` edges after the request fell, one more than the table needs. The spare cycle
-covers a synchronizer stage that samples the acknowledge just as it falls. At every load of the held word, in normal
-operation and after either reset, both request stages and the acknowledge of the receiving side and the first
-acknowledge stage of the sending side are therefore 0 (the second stage is 0 by the load condition itself). A word
-loaded sooner could change while the receiving side still takes the cut request, and the sending side could take the
-late acknowledge of the cut request as the answer to its new one.
+least five ``hclk`` or eight ``clk`` edges after the request fell, one more than the table needs. The rounding in the
+second row gains only 0.25 ns in both cases, so the first acknowledge stage may sample the acknowledge just as it
+falls. The table therefore counts until the second stage has passed that sample on, and a first stage that resolves
+to 1 still holds off the load for a cycle. At every load of the held word, in normal operation and after either reset,
+both request stages and the acknowledge of the receiving side and the first acknowledge stage of the sending side are
+therefore 0 (the second stage is 0 by the load condition itself). A word loaded sooner could change while the
+receiving side still takes the cut request, and the sending side could take the late acknowledge of the cut request
+as the answer to its new one.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~

@@ -474,3 +474,124 @@ one-cycle pulse during discards checks only the counts and one row afterwards.
 Not covered: the queue check counts entries, so in the merged revision a second request folded into a full queue's
 entry is held to the credits only by the model check. No queue is at 20 entries with credits in flight in the same
 cycle, since the two together are the 20 credits.
+
+Reset details
+-------------
+
+Review row DR-30 found four reset details missing from the specification, which now states them. The bench checks
+each under ``make bench`` at ``e3c99f9``. The checks that name signals inside the design sit under
+``BPU_TB_QUEUE_CHECK`` and the new ``BPU_TB_TRANSFER_CHECK``, both set by ``make bench`` and left out of sign-off's
+runs, which bar such a bench, and of netlist runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+     - bad input in ``tests/cases/``
+   * - status copies cleared while the stale flag is set
+     - copies 0 after every ``hclk`` edge with the synchronized flag set (transfer check), and ``TRAINED`` read in
+       every ``hclk`` cycle across the first status transfer after each short core reset (ports)
+     - ``dr30_status_masked.patch``, copies gated at the read data instead
+   * - four ``hclk`` cycles before the first configuration word after a fabric reset
+     - each held word loaded only with its handshake idle (transfer check), over twelve one-cycle fabric resets one
+       cycle apart, added to ``test=fabric_reset``
+     - ``dr30_config_settle.patch``, a wait of one cycle
+   * - seven ``clk`` cycles before the first status word after a core reset
+     - the same check, over the short core resets of ``test=core_reset,short_reset``
+     - ``dr30_status_settle.patch``, a wait of one cycle
+   * - no update held or offered in a half while it clears its rows
+     - queue check
+     - ``dr30_update_register.patch``, the update register beside each bank left out of the reset
+   * - blocked count cleared by the core reset
+     - queue check, every count 0 after a reset edge
+     - ``dr30_blocked_kept.patch``, the reset term of the count removed
+
+Each patch was applied to a copy of ``rtl/`` under ``build/dr30/`` and run with ``make bench
+RTL_DIR=build/dr30/NAME/rtl BENCH_DIR=build/dr30/NAME/bench BENCH_JOBS=3``. Every patch fails exactly one run and
+passes the other eleven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - failing run
+     - first failure
+   * - status copies masked
+     - ``test=core_reset,short_reset``
+     - cycle 838, the first core reset (``rst_n`` fell in cycle 830): ``status copies 1 000000f8 00000311 after an hclk
+       edge with the stale flag set``
+   * - configuration wait of one cycle
+     - ``test=fabric_reset``
+     - cycle 5,243, the one-cycle fabric reset at offset 3: ``configuration source loads a word with its loop at 0001``
+   * - status wait of one cycle
+     - ``test=core_reset,short_reset``
+     - cycle 5,061, the third short core reset: ``status source loads a word with its loop at 0010``
+   * - update register not reset
+     - ``test=core_reset,short_reset``
+     - cycle 9,942, the third one-cycle pulse with every credit in use: ``table 0 half 0 holds 0 updates and is
+       offered 2 while it clears its rows``, and the same in half t mod 2 of every table t
+   * - blocked count not reset
+     - ``test=core_reset,short_reset``
+     - cycle 834, the first core reset: ``table 0 half 1 has a blocked count after a core reset edge``, and eight
+       more halves at that edge
+
+On ``rtl/`` (``make bench BENCH_JOBS=3``) and on the merged copy (``make merged-bench BENCH_JOBS=3``) all twelve runs
+pass, with the model's 20 worked sequences. ``test=core_reset,short_reset`` takes 51.5 s and 66.3 s, and
+``test=fabric_reset`` 9.1 s and 10.4 s, against about 5 s before the one-cycle fabric resets. In that run of each
+revision the checks saw 184,320 cycles of row clearing summed over the 32 halves, 3,379 configuration and 3,201
+status loads, 1,631 ``hclk`` cycles with the stale flag set, and a half blocked or counting at 798 reset edges (804
+merged).
+
+Before the one-cycle fabric resets were added, the configuration patch passed every run. Every fabric reset of the
+bench then lasted at least six ``hclk`` cycles, in which the handshake empties whatever the wait. After the reset at
+offset 3 the configuration handshake does not recover: the source takes late acknowledges as answers and loads a word
+with its loop busy every three to five cycles until the run stops at 20 errors. With the status patch the slave's own
+assertion (the held word equals the copy while the acknowledge is up) also fails two cycles after the bench's check
+and stops the run.
+
+Built without the transfer check (``BENCH_DEFINES=+define+BPU_TB_QUEUE_CHECK``), the masked patch still fails
+``test=core_reset,short_reset`` at the ports. After short core resets 0, 1 and 3 the back-to-back reads return the
+old count after zeros (``short reset 0: TRAINED read 00000004 in read 7 of 32 back to back after the fall``, cycle
+4,544), and two of the fabric-busy pulses of ``test=short_reset`` fail the older read check in the same way (cycles
+40,270 and 41,315). In the other short resets the first status word after the reset is loaded no later than the flag
+falls, so the masked copies show nothing old.
+
+Without the transfer check the two wait patches are still caught, by the RTL's own assertions rather than the bench:
+the top's check of the held configuration word stops ``test=fabric_reset`` at 6,791 ns, and the slave's check of the
+held status word stops ``test=core_reset,short_reset`` at 6,329 ns.
+
+Copies of ``rtl/`` with waits between one cycle and the specification's were run through the failing case alone
+(``build/dr30/extra``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait
+     - one cycle
+     - two
+     - three
+     - four
+     - five
+     - six
+   * - configuration, ``test=fabric_reset``
+     - fail
+     - pass
+     - pass
+     - as built, pass
+     -
+     -
+   * - status, ``test=core_reset,short_reset``
+     - fail
+     -
+     - fail at cycle 6,638
+     - fail at cycle 13,984
+     - pass
+     - pass
+
+In RTL simulation no synchronizer stage samples a signal just as it changes, so after a one-cycle reset the loop is
+idle one edge sooner than the specification's table counts, and waits of two (configuration) and five (status) cycles
+pass. The last cycle of each count and the spare cycle rest on the derivation alone.
+
+Not checked: the bank's handling of an update that arrives while it clears its rows. The top never sends one, so no
+input at its ports can show it, and the bank's bench is the same bench at ``dut.u_bank0``.
