@@ -65,6 +65,7 @@ module bpu_credit_check (
   logic [7:0] returned [32];
   logic       full [32];
   logic       shape_ok [32];
+  logic       half_reset_seen [32];
   logic [3:0] side_reset_n;
 
   for (genvar h = 0; h < 32; h++) begin : g_half
@@ -105,6 +106,10 @@ module bpu_credit_check (
       assign shape_ok[8+H]  = u_bank1.g_table[j].g_half[b].u_half.u_credit_view.shape_ok;
       assign shape_ok[16+H] = u_bank2.g_table[j].g_half[b].u_half.u_credit_view.shape_ok;
       assign shape_ok[24+H] = u_bank3.g_table[j].g_half[b].u_half.u_credit_view.shape_ok;
+      assign half_reset_seen[H]    = u_bank0.g_table[j].g_half[b].u_half.u_credit_view.queue_reset_seen;
+      assign half_reset_seen[8+H]  = u_bank1.g_table[j].g_half[b].u_half.u_credit_view.queue_reset_seen;
+      assign half_reset_seen[16+H] = u_bank2.g_table[j].g_half[b].u_half.u_credit_view.queue_reset_seen;
+      assign half_reset_seen[24+H] = u_bank3.g_table[j].g_half[b].u_half.u_credit_view.queue_reset_seen;
     end
   end
 
@@ -120,11 +125,20 @@ module bpu_credit_check (
     end
   end
 
+`ifdef CHECK_HALF
+  localparam int FirstHalf = `CHECK_HALF;
+  localparam int LastHalf  = `CHECK_HALF;
+`else
+  localparam int FirstHalf = 0;
+  localparam int LastHalf  = 31;
+`endif
+
   // Check the credit loop of every half in every cycle out of reset
-  for (genvar h = 0; h < 32; h++) begin : g_check
+  for (genvar h = FirstHalf; h <= LastHalf; h++) begin : g_check
     always_ff @(posedge clk) begin
       if (reset_seen) begin
         assert (shape_ok[h]);
+        assert (half_reset_seen[h]);
       end
       if (reset_seen && core_reset_n) begin
         credit_sum : assert (credit[h] + issued[h] + pushes[h] + queued[h] + pending[h] + returned[h] == 8'(Depth));

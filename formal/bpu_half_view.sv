@@ -3,6 +3,8 @@
 module bpu_half_view #(
   parameter int DEPTH = bpu_pkg::UPDATE_QUEUE_DEPTH
 ) (
+  input logic       clk,
+  input logic       rst_n,
   input logic [1:0] push_valid,
   input logic       rmw_valid,
   input logic       discarded
@@ -33,6 +35,15 @@ module bpu_half_view #(
 
   // Check that valid entries fill the queue from the head, and that a half returns one credit a cycle at most
   assign shape_ok = ((entry_valid & (entry_valid + 1'b1)) == '0) && !(rmw_valid && discarded);
+
+  // Mark every cycle after the half's first reset
+  logic queue_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_reset_seen <= 1'b1;
+    end
+  end
 
 endmodule
 
