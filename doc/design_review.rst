@@ -266,9 +266,9 @@ short core reset, made from the requirements and the specification alone after D
        ``tests/cases/dr26_credit_register.patch`` (the credit return register left out of the reset).
      - bench run ``test=core_reset,short_reset``: 35 one- and two-cycle pulses over update traffic (every credit in
        use, an update leaving, discards, AHB reads), with a push check at every queue under ``make bench``, on both
-       revisions. ``make reset-proof``: k-induction on the whole top with ``rst_n`` free, base at the queue depth of
-       20 and merged at a depth of 4. On the patch, both fail at the first one-cycle pulse and pass with pulses of two
-       cycles or more (runs/reset-credits-1).
+       revisions. ``make reset-proof``: k-induction on the whole top with ``rst_n`` free, base and merged at the
+       queue depth of 20. On the patch, both fail at the first one-cycle pulse and pass with pulses of two cycles or
+       more (runs/reset-credits-1).
      - closed: the hazard is not in the RTL. Bench and proof pass at ``94053de``, and fail on the patch
    * - DR-27
      - In the merged revision, a write enable or lane enable that is not qualified by the operation's valid bit steps

@@ -66,7 +66,7 @@ You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, O
 | `make merged-final-bpu_bank`, `make merged-final-bpu_top` | the merged revision (the RTL with `eco/merge.patch`) through the same flow in `build/merged`, with the base's index unit reused |
 | `make merged-signoff` | the merged revision's sign-off runs (`signoff/bpu_bank-merged.toml`, `signoff/bpu_top-merged.toml`), the comparison of its macro placement and power grid with the base (`make merged-frozen`), and its targets, flat timing and clock tree |
 | `scripts/check_xprop.sh` | four-state simulation in Icarus: no control output unknown after reset |
-| `make reset-proof` | k-induction proof of the credit loop through core resets of every width, on the base at the queue depth of 20 and the merged revision at a depth of 4, and the required failure on `tests/cases/dr26_credit_register.patch` (about 5 minutes) |
+| `make reset-proof` | k-induction proof of the credit loop through core resets of every width, on the base and the merged revision at the queue depth of 20, and the required failure on `tests/cases/dr26_credit_register.patch` (about 13 minutes on a shared machine) |
 | `make bench-short-reset` | the bench's short core reset case alone, one-cycle and two-cycle pulses in runs of their own |
 | `make compare-builds OTHER_BUILD_DIR=DIR` | each stage of `COMPARE_LEVEL` (default `bpu_top`) against the same level in another build folder: bytes, and for databases whose bytes differ their DEF, guides and access points |
 | `signoff run signoff/bpu_index.toml` | full sign-off of one level; `bpu_bank` and `bpu_index` first, then `bpu_top` |
@@ -99,6 +99,6 @@ Results go to `build/`, which is not committed.
 - The merged hierarchy places 164,137 cells. The full merge rule costs about 15,500 cells a bank where the requirements estimate 2,200, so the merged plan is corrected to 169,960 cells from the measured growth (`make merged-size`).
 - The merged top's ECO stage cannot lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`). Sign-off reads hold as passing. The stage now drops a pass that moves no missed figure before routing it (runs/determinism-1).
 - The specification does not yet state a few reset details that a review of it found missing (review row DR-30): whether the fabric's status copies are cleared or masked while stale, how the waits of the status transfer are derived, and what a queued update does during the sweep.
-- The merged revision's credit loop is proven at a queue depth of 4 only; at 20 the induction did not end in 30 minutes. Its bench case runs at the full depth.
+- The merged revision's credit proof takes the last-flag result of its queue proof as an assumption and checks one half a task (runs/reset-credits-1, "Merged revision at depth 20").
 - The tops' databases do not repeat byte for byte, because the pin access points are numbered in an order that changes from run to run (most likely the order in which the pin access threads finish). Two builds of each top are equal in DEF, guides and access points by place at every stage (runs/determinism-1). A routed repair pass of the ECO stage can still differ between runs on the same bytes, since the resizer leaves a varying set of untouched nets without wires; the merged top no longer routes such a pass, and the base top's passes came out equal in the one comparison made.
 - Partition detailed routing is slow (the bank 4,672 s, the merged bank 6,492 s at five threads). Release run 2 traced it to M2 pin access in densely packed rows, not to global congestion; the placement density and layer settings that would test this have not been run (runs/release-2, "Detailed routing time").
