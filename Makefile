@@ -268,10 +268,10 @@ RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 signoff_mode = $(if $(filter 1,$(RELEASE)),--release,$(SIGNOFF_FLAGS))
 signoff_failed_dir = $(BUILD_DIR)/signoff/failed
 
-# $(1) run, $(2) command
+# $(1) run, $(2) command, in which a list with commas must stand as a variable reference
 define run_signoff
 	@mkdir -p $(signoff_failed_dir); rm -f $(signoff_failed_dir)/$(1)
-	$(2) || { status=$$$$?; echo $$$$status > $(signoff_failed_dir)/$(1); test "$(SIGNOFF_KEEP_GOING)" = 1 || exit $$$$status; }
+	$(2) || { status=$$?; echo $$status > $(signoff_failed_dir)/$(1); test "$(SIGNOFF_KEEP_GOING)" = 1 || exit $$status; }
 endef
 
 # $(1) target suffix, $(2) configuration, $(3) databases and views, $(4) runs that the full run reads, $(5) nice prefix
@@ -281,7 +281,7 @@ signoff-$(1): $(3) $(4) $(if $(filter 1,$(RELEASE)),record-$(1))
 	$$(call run_signoff,$(2),$(5) signoff run signoff/$(2).toml -j $$(SIGNOFF_CORES) $$(signoff_mode))
 
 record-$(1): $(3)
-	$$(call run_signoff,record-$(2),flock runs/signoff.csv $(5) signoff run signoff/$(2).toml --record --only $(RECORD_CHECKS) \
+	$$(call run_signoff,record-$(2),flock runs/signoff.csv $(5) signoff run signoff/$(2).toml --record --only $$(RECORD_CHECKS) \
 	  -j $$(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/record-$(2))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call signoff_rule,$(level),$(level),views-$(level),,$(nice_prefix))))
