@@ -256,8 +256,8 @@ bench-short-reset: bench-build
 #
 # With RELEASE=1 the run applies the release bars, which compare the level's figures with runs/signoff.csv, and signoff
 # refuses --record beside them. The figures are therefore renewed first by a run of the checks that give them
-# (record-NAME, in a folder of its own), one at a time since each rewrites the file, and the full run then gives the
-# verdict and the release bars at once. The checks listed give every figure of the file.
+# (record-NAME, in a folder of its own), and the full run then gives the verdict and the release bars at once. The
+# checks listed give every figure of the file. signoff locks the file itself, so a second lock around it deadlocks.
 #
 # Under make signoff (SIGNOFF_KEEP_GOING=1) a failed run leaves its status in $(BUILD_DIR)/signoff/failed, so that
 # the runs and checks that follow it still run, and make signoff fails at the end.
@@ -281,7 +281,7 @@ signoff-$(1): $(3) $(4) $(if $(filter 1,$(RELEASE)),record-$(1))
 	$$(call run_signoff,$(2),$(5) signoff run signoff/$(2).toml -j $$(SIGNOFF_CORES) $$(signoff_mode))
 
 record-$(1): $(3)
-	$$(call run_signoff,record-$(2),flock runs/signoff.csv $(5) signoff run signoff/$(2).toml --record --only $$(RECORD_CHECKS) \
+	$$(call run_signoff,record-$(2),$(5) signoff run signoff/$(2).toml --record --only $$(RECORD_CHECKS) \
 	  -j $$(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/record-$(2))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call signoff_rule,$(level),$(level),views-$(level),,$(nice_prefix))))

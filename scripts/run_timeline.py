@@ -1,55 +1,63 @@
 #!/usr/bin/env python3
-"""Timeline of a build: flow stages and sign-off runs, from their results and the make log."""
+"""Time line of a build: every flow stage and sign-off run, from the birth of its log and the date of its result."""
 
-import argparse
 import json
 import os
-import re
 import sys
 
 
-def stage_durations(make_log):
-    durations = {}
-    for line in open(make_log, errors="replace"):
-        match = re.match(r"Built (\S+) in (\d+) s", line.strip())
-        if match:
-            durations[os.path.normpath(match.group(1))] = int(match.group(2))
-    return durations
+def birth(path):
+    stat = os.stat(path)
+    born = getattr(stat, "st_birthtime", None)
+    if born is None:
+        import subprocess
+        born = float(subprocess.run(["stat", "-c", "%W", path], capture_output=True, text=True, check=True).stdout)
+    if born <= 0:
+        sys.exit(f"TIMELINE FAIL the file system gives no birth time for {path}")
+    return born
+
+
+def stage_log(result):
+    folder, name = os.path.split(result)
+    if os.path.basename(folder) == "views":
+        return os.path.join(os.path.dirname(folder), "logs", "views.log")
+    stem = {"vars.tcl": "0_vars", "1_synth.v": "1_synth", "3_place.png": "3_picture"}.get(name, os.path.splitext(name)[0])
+    return os.path.join(folder, "logs", stem + ".log")
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("build")
-    parser.add_argument("make_log")
-    parser.add_argument("--prefix", default="build", help="build folder as the make log names it")
-    args = parser.parse_args()
-
-    print(f"Reading {args.make_log} and {args.build}")
-    durations = stage_durations(args.make_log)
-    if not durations:
-        sys.exit(f"TIMELINE FAIL no built stage in {args.make_log}")
+    if len(sys.argv) != 2:
+        sys.exit("usage: run_timeline.py BUILD_DIR")
+    build = sys.argv[1]
+    print(f"Reading the stages and sign-off runs in {build}")
     rows = []
-    for name, seconds in durations.items():
-        path = os.path.join(args.build, os.path.relpath(name, args.prefix))
-        hash_file = path + ".hash"
-        if not os.path.exists(hash_file):
-            sys.exit(f"TIMELINE FAIL {hash_file} is missing")
-        end = os.path.getmtime(hash_file)
-        rows.append((end - seconds, end, os.path.relpath(name, args.prefix), ""))
+    for root, folders, files in os.walk(build):
+        folders[:] = [folder for folder in folders if folder not in ("signoff", "orfs", "rtl", "bench", "formal")]
+        for name in files:
+            if not name.endswith(".hash"):
+                continue
+            result = os.path.join(root, name[:-5])
+            log = stage_log(result)
+            if not os.path.exists(log):
+                sys.exit(f"TIMELINE FAIL no log {log} for {result}")
+            rows.append((birth(log), os.path.getmtime(os.path.join(root, name)), os.path.relpath(result, build), ""))
 
-    signoff_dir = os.path.join(args.build, "signoff")
-    for run in sorted(os.listdir(signoff_dir)) if os.path.isdir(signoff_dir) else []:
-        report = os.path.join(signoff_dir, run, "report.json")
-        if not os.path.exists(report):
+    signoff = os.path.join(build, "signoff")
+    for run in sorted(os.listdir(signoff)) if os.path.isdir(signoff) else []:
+        marker = os.path.join(signoff, run, ".signoff")
+        report = os.path.join(signoff, run, "report.json")
+        if not os.path.exists(marker):
             continue
-        files = [os.path.join(root, name) for root, _, names in os.walk(os.path.join(signoff_dir, run)) for name in names]
-        start = min(os.path.getmtime(path) for path in files)
-        checks = json.load(open(report))["checks"]
-        slowest = max(checks.items(), key=lambda item: item[1].get("seconds") or 0)
-        verdict = json.load(open(report))["verdict"]
-        rows.append((start, os.path.getmtime(report), f"signoff/{run}",
-                     f"{verdict}, slowest check {slowest[0]} {slowest[1].get('seconds') or 0:.0f} s"))
+        if not os.path.exists(report):
+            rows.append((birth(marker), birth(marker), f"signoff/{run}", "no report yet"))
+            continue
+        data = json.load(open(report))
+        slowest = max(data["checks"].items(), key=lambda item: item[1].get("seconds") or 0)
+        note = f"{data['verdict']}, slowest {slowest[0]} {slowest[1].get('seconds') or 0:.0f} s"
+        rows.append((birth(marker), os.path.getmtime(report), f"signoff/{run}", note))
 
+    if not rows:
+        sys.exit(f"TIMELINE FAIL nothing built in {build}")
     origin = min(row[0] for row in rows)
     print(f"{'start':>7} {'end':>7} {'seconds':>7}  item")
     for start, end, name, note in sorted(rows):
