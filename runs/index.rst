@@ -536,3 +536,5 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    release-3
    release-4
    reset-credits-1
+   determinism-1
+   routing-time-1
