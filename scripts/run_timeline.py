@@ -48,13 +48,15 @@ def main():
         report = os.path.join(signoff, run, "report.json")
         if not os.path.exists(marker):
             continue
-        if not os.path.exists(report):
-            rows.append((birth(marker), birth(marker), f"signoff/{run}", "no report yet"))
+        # A run rewrites the marker as it starts, in a folder that may be older than the run
+        start = os.path.getmtime(marker)
+        if not os.path.exists(report) or os.path.getmtime(report) < start:
+            rows.append((start, start, f"signoff/{run}", "running"))
             continue
         data = json.load(open(report))
         slowest = max(data["checks"].items(), key=lambda item: item[1].get("seconds") or 0)
         note = f"{data['verdict']}, slowest {slowest[0]} {slowest[1].get('seconds') or 0:.0f} s"
-        rows.append((birth(marker), os.path.getmtime(report), f"signoff/{run}", note))
+        rows.append((start, os.path.getmtime(report), f"signoff/{run}", note))
 
     if not rows:
         sys.exit(f"TIMELINE FAIL nothing built in {build}")
