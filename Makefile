@@ -21,9 +21,11 @@ bpu_index_threads ?= 4
 bpu_top_threads ?= 6
 
 # Scheduling priority of the flow stages and sign-off runs of this build folder (nice), so that a release run's
-# longest chain, the merged revision, takes the cores first
+# longest chain, the merged revision, takes the cores first. The top's stages keep full priority, because the merged
+# top's sign-off waits for the base top's final database, its [frozen] start.
 FLOW_NICE ?= 0
 nice_prefix = $(if $(filter-out 0,$(FLOW_NICE)),nice -n $(FLOW_NICE))
+stage_nice = $(if $(filter bpu_top,$(1)),,$(nice_prefix))
 
 # Database that the partitions' views come from: final (routed, extracted) or place (estimates, for runs that stop
 # at placement, such as CI)
@@ -143,7 +145,7 @@ $(word $(2),$(STAGES))-$(1): $(word $(2),$(PREVIOUS))-$(1)
 	  $$($(1)_dir)/$(word $(2),$(INPUTS)) $$($(1)_dir)/vars.key $$($(1)_sdc) $$($(1)_layout) $$($(1)_views) \
 	  flow/scripts/$(word $(2),$(STAGES)).tcl $$(wildcard flow/$(1)/$(word $(2),$(STAGES)).tcl),\
 	  $$($(1)_dir)/logs/$(basename $(word $(2),$(RESULTS))).log,\
-	  LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) $(nice_prefix) $(OPENROAD) -no_init -exit -threads $$($(1)_threads) flow/scripts/$(word $(2),$(STAGES)).tcl)
+	  LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) $(call stage_nice,$(1)) $(OPENROAD) -no_init -exit -threads $$($(1)_threads) flow/scripts/$(word $(2),$(STAGES)).tcl)
 endef
 
 # Abstract and timing views of a routed level with its extracted parasitics, each corner in a session of its own: a
@@ -156,7 +158,7 @@ views-$(1): $(if $(filter place,$(VIEW_STAGE)),detail_place-$(1),final-$(1))
 	  $$($(1)_dir)/vars.key $$($(1)_sdc) $$($(1)_layout) flow/scripts/views.tcl,\
 	  $$($(1)_dir)/logs/views.log,\
 	  for corner in fast typical slow; do \
-	    VIEW_STAGE=$(VIEW_STAGE) LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) VIEW_CORNER=$$$$corner $(nice_prefix) $(OPENROAD) -no_init -exit -threads $$($(1)_threads) flow/scripts/views.tcl || exit 1; \
+	    VIEW_STAGE=$(VIEW_STAGE) LEVEL=$(1) LEVEL_DIR=$$($(1)_dir) VIEW_CORNER=$$$$corner $(call stage_nice,$(1)) $(OPENROAD) -no_init -exit -threads $$($(1)_threads) flow/scripts/views.tcl || exit 1; \
 	  done)
 endef
 
@@ -274,7 +276,8 @@ define run_signoff
 	$(2) || { status=$$?; echo $$status > $(signoff_failed_dir)/$(1); test "$(SIGNOFF_KEEP_GOING)" = 1 || exit $$status; }
 endef
 
-# $(1) target suffix, $(2) configuration, $(3) databases and views, $(4) runs that the full run reads, $(5) nice prefix
+# $(1) target suffix, $(2) configuration, $(3) databases and views, $(4) databases and runs that only the full run
+# reads, $(5) nice prefix
 define signoff_rule
 .PHONY: signoff-$(1) record-$(1)
 signoff-$(1): $(3) $(4) $(if $(filter 1,$(RELEASE)),record-$(1))

@@ -45,8 +45,8 @@ merged-final-bpu_top: merged-final-bpu_bank views-bpu_index
 
 # Sign-off runs of the merged revision. Their [frozen] start is the base's final database, and the top's run reads
 # the runs of the partitions that it places.
-$(eval $(call signoff_rule,merged-bpu_bank,bpu_bank-merged,merged-final-bpu_bank final-bpu_bank,,$(merged_nice_prefix)))
-$(eval $(call signoff_rule,merged-bpu_top,bpu_top-merged,merged-final-bpu_top final-bpu_top,signoff-merged-bpu_bank signoff-bpu_index,$(merged_nice_prefix)))
+$(eval $(call signoff_rule,merged-bpu_bank,bpu_bank-merged,merged-final-bpu_bank,final-bpu_bank,$(merged_nice_prefix)))
+$(eval $(call signoff_rule,merged-bpu_top,bpu_top-merged,merged-final-bpu_top,final-bpu_top signoff-merged-bpu_bank signoff-bpu_index,$(merged_nice_prefix)))
 merged-signoff-bpu_bank: signoff-merged-bpu_bank
 merged-signoff-bpu_top: signoff-merged-bpu_top
 
