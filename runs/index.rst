@@ -514,6 +514,28 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 0
      - 125,209 die
      - 
+   * - :doc:`release-5`
+     - ``69a95f9``
+     - every level of both revisions
+     - sign-off, ``--release``
+     - +37.0 (merged bank)
+     - 0
+     - +6.8 at FF (index unit)
+     - 0
+     - 0
+     - 
+     - ``bpu_top`` fails ``clocks`` (port skew at SS)
+   * - :doc:`routing-time-1`
+     - ``8607713``
+     - the three partitions
+     - detailed routing
+     - +2.7 (merged bank, flow)
+     - 0
+     - +15.0 at FF (flow)
+     - 0
+     - 0
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -538,3 +560,4 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    reset-credits-1
    determinism-1
    routing-time-1
+   release-5

@@ -170,9 +170,9 @@ Padding beside the SRAM pin edges was therefore not tried, and neither were othe
 Whole detailed routes
 ---------------------
 
-Before: the flow of ``8ecf2b6`` built the three partitions side by side at five threads each. After: the release
-rehearsal of ``8607713`` built them side by side at their own thread counts, the base bank and the index unit at nice 5
-beside the merged bank (runs/release-rehearsal-1). Elapsed times at different thread counts do not compare, so the
+Before: the flow of ``8ecf2b6`` built the three partitions side by side at five threads each. After: release run 5
+at ``8607713`` built them side by side at their own thread counts, the base bank and the index unit at nice 5
+beside the merged bank (runs/release-5). Elapsed times at different thread counts do not compare, so the
 table gives cpu seconds too. Slack is the flow's figure after routing, on global-route parasitics.
 
 .. list-table::
@@ -248,12 +248,16 @@ merged bank, which leads the release run's longest chain, routes in 2,635 s at s
 run 4. Most of that gain is the threads and the cores that the schedule gives it; the settings give a tenth.
 
 The index unit's setup after routing is 5.2 ps lower than before, and the base bank needs 6% more wire. The other
-slacks are within 1 ps.
+slacks are within 1 ps. In sign-off (release run 5) every partition closes: setup at SS is +54.0, +162.6 and +37.0 ps
+for the index unit, the bank and the merged bank, against +38.8, +145.7 and +6.6 ps in release run 4, and hold at FF
+is +6.8, +6.9 and +11.9 ps against +11.5, +5.2 and +9.5 ps. The index unit's hold is the one loss: its worst path is a
+scan link into a retire buffer entry, placed anew, and it still passes (runs/release-5). The router ends with no
+violation at every partition, as in release run 4.
 
 .. image:: img/routing-time-1-bank-before.png
    :width: 340
 
-.. image:: img/routing-time-1-bank-after.png
+.. image:: img/release-5-bank.png
    :width: 340
 
 The base bank after routing, before (left) and after (right): the logic now fills the south of the core and the space
