@@ -21,7 +21,7 @@ Since release 1.0.1, on `main`. Release run 5 (runs/release-5) built these chang
 
 ## Targets
 
-Figures come from release run 3 (`make signoff` at `2876513`, runs/release-3) unless they name another run. Release run 4 gave the same sign-off figures at every level (`--record` changed no row of runs/signoff.csv).
+Figures come from release run 3 (`make signoff` at `2876513`, runs/release-3) unless they name another run. Release run 4 gave the same sign-off figures at every level (`--record` changed no row of runs/signoff.csv). They are the signed-off release's. Release run 5's figures, from the new partition placements, are in runs/release-5 and runs/signoff.csv.
 
 | target | specification | base | merged |
 |---|---|---|---|
