@@ -115,32 +115,36 @@ Clock and reset
 
 ``clk`` enters at the south-west corner and should come from the core's clock spine. The specification gives at most
 600 ps of insertion delay from the ``clk`` pin to any register or SRAM clock pin and at most 100 ps of skew across the
-whole hierarchy, so that you can balance fetch's tree to the block. Release run 3 (runs/release-3) measured, flat
-from the pin over the routed hierarchy (``make clock-skew``):
+whole hierarchy, so that you can balance fetch's tree to the block. Release run 6 (runs/release-6), which signed off
+release 1.1, measured, flat from the pin over the routed hierarchy (``make clock-skew``):
 
 .. list-table::
    :header-rows: 1
 
    * - revision and corner
-     - insertion, earliest sink to latest sink
+     - insertion, latest sink
      - skew over the registers
    * - base, SS
-     - 490.9 to 569.8 ps
-     - 79.0 ps
+     - 576.4 ps
+     - 72.7 ps
    * - base, FF
-     - up to 365.2 ps
-     - 62.3 ps
+     - 363.0 ps
+     - 62.1 ps
    * - merged, SS
-     - 479.4 to 566.0 ps
-     - 86.6 ps
+     - 589.1 ps
+     - 103.4 ps, over the limit and open in ``signoff/pending``
    * - merged, FF
-     - up to 361.0 ps
-     - 70.6 ps
+     - 372.9 ps
+     - 79.8 ps
 
 Balance fetch to the mean arrival of the block's port registers, which the port budgets below count from.
 
 ``hclk`` enters on the north edge beside the AHB-Lite pins. It is asynchronous to ``clk``, and no phase relation is
-needed.
+needed. The transfers between the two clocks are specified for a ``clk`` period from 1.25 to 1.33 ns and an ``hclk``
+period from 2.0 to 2.08 ns. The waits after a reset (Specification, "Configuration and status transfers") fit three
+cycles of the receiving clock into five ``clk`` or two ``hclk`` cycles, which holds only within that range. Outside it,
+a reset can leave the other side with a mixed word. Either clock may stop outside its reset, and Interface, section
+AHB-Lite registers, gives how the transfer bounds then count.
 
 ``rst_n`` is asynchronous and may fall or rise at any time. Keep ``clk`` running while it is low. Every register is
 reset synchronously behind a two-stage synchronizer, and one cycle of synchronized reset clears the whole core, the
@@ -278,8 +282,9 @@ no more than 64 ``clk`` cycles old.
 Known limits
 ------------
 
-- The merged revision signs off as the base does, open only on the die-area goal. Its worst hold at FF is +5.0 ps
-  (release run 3), on a scan link between two banks.
+- Release 1.1 gives ``SIGNOFF PASS`` at every level of both revisions, and two of the project's own checks are open
+  (release run 6). The merged hierarchy's register skew at SS is 103.4 ps against 100 ps, and the base bank's
+  utilization is 38.9% against 49 to 51%. The merged top's worst hold at FF is +12.9 ps in sign-off.
 - Timing arcs through the SRAMs rest on the kit's typical-only SRAM view, and the SRAM itself is the kit's
   ``fakeregfile_128x64``, a placeholder with no silicon behind it.
 - ``top.sdc`` takes the mean register clock arrival from a helper of the sign-off tool on this machine (Hand-off

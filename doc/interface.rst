@@ -44,7 +44,7 @@ Ports
    * - ``lookup_ready``
      - out
      - clk
-     - lookups and retires are taken
+     - the core is out of reset and initialized, and the enables do not change it
    * - ``rows_valid``
      - out
      - clk
@@ -121,7 +121,7 @@ Scan chain ``c`` of ``scan_in`` and ``scan_out``:
 Lookup
 ~~~~~~
 
-A record is accepted at edge E0 when ``lookup_valid`` and ``lookup_ready`` are both 1 and the lookup enable (register ``CONTROL``) is 1 in the core. Each accepted record is answered exactly five cycles later: the record is on the pins in cycle 0 and ``rows_valid`` is 1 in cycle 5, with ``rows_tag`` equal to the record's tag. ``rows_valid`` is 1 in no other cycle. While ``rows_valid`` is 0, ``rows_tag`` and ``rows_weight`` hold their last values. A lookup is taken every cycle with no back-pressure.
+A record is accepted at edge E0 when ``lookup_valid`` and ``lookup_ready`` are both 1 and the lookup enable (register ``CONTROL``) is 1 in the core. Each accepted record is answered exactly five cycles later: the record is on the pins in cycle 0 and ``rows_valid`` is 1 in cycle 5, with ``rows_tag`` equal to the record's tag. ``rows_valid`` is 1 in no other cycle. While ``rows_valid`` is 0, ``rows_tag`` and ``rows_weight`` hold their last values. A lookup is taken every cycle with no back-pressure. With the lookup enable at 0, a record is ignored and no rows return, while ``lookup_ready`` stays 1.
 
 Table t (0 to 15) is read at the row
 
@@ -138,12 +138,12 @@ A lane i is offered at an edge when ``retire_valid[i]``, ``lookup_ready`` and th
 
 The buffer sends its two oldest branches on as a pair, the older first, or its only branch alone. Each rereads the snapshot slot ``tag[6:0]``. If the stored tag differs from the branch's tag, the slot was reused before the branch retired: the branch is dropped and counted in ``DROPPED``. A slot that no accepted record has written since the last core reset holds no record, so a branch that rereads it is dropped and counted in the same way, whatever record the slot held before the reset. A reread in the same cycle as the write of a new record to that slot returns the old record. Otherwise the rows are computed again from the stored record, as for a lookup.
 
-The pair is then decided and issued. The index unit decides one pair (or a single branch) at a time and holds it until it issues, including a pair whose branches were all dropped as stale. A branch trains if either of these holds:
+The pair is then decided and issued. The index unit decides one pair (or a single branch) at a time and holds it until it issues, including a pair whose branches were all dropped as stale. A pair that waits is decided with the threshold in use in the cycle in which it issues. A branch trains if either of these holds:
 
 - it was mispredicted: a saved sum of 0 or more predicts taken, and the outcome differs from that prediction;
 - the magnitude of its corrected sum is at most the threshold (register ``THRESHOLD``, reset value 38).
 
-The corrected sum is the saved sum plus a correction for weights that earlier trained branches have already moved. The earlier branches are the older branch of the same pair if it trained, and the trained branches of the previous pair, three at most. The previous pair is the one that issued at the edge at which this pair was taken up for its decision. If no pair issued at that edge, there is none. Without a wait for credits, a pair is taken up a fixed number of cycles after it leaves the buffer, and the buffer sends a pair every cycle while it holds branches. Two pairs retired in consecutive cycles into an empty buffer therefore make the first the previous pair of the second, and pairs retired with an idle cycle between them do not. For each such earlier branch e and each table t in which branch e has the same row and the same slot as this branch, add +1 if e was taken and -1 if not. The corrected sum lies between -2096 and +2095 and is computed in 13 bits. The misprediction test uses the saved sum alone.
+The corrected sum is the saved sum plus a correction for weights that earlier trained branches have already moved. The earlier branches are the older branch of the same pair if it trained, and the trained branches of the previous pair, three at most. The previous pair is the one that issued at the edge at which this pair was taken up for its decision. If no pair issued at that edge, there is none. A pair is taken up a fixed number of cycles after it leaves the buffer, or at the edge at which the pair ahead of it issues, if that is later. Without a wait for credits, the buffer sends a pair every cycle in which it holds branches. Two pairs retired in consecutive cycles into an empty buffer therefore make the first the previous pair of the second, and pairs retired with an idle cycle between them do not. For each such earlier branch e and each table t in which branch e has the same row and the same slot as this branch, add +1 if e was taken and -1 if not. The corrected sum lies between -2096 and +2095 and is computed in 13 bits. The misprediction test uses the saved sum alone.
 
 A pair is issued as a unit when every table half that it targets has enough credits for both of its branches to train, whether they do or not. An older branch whose halves have credits never issues ahead of a younger one whose halves have none. A pair that waits for credits keeps its place and its previous pair, however many cycles it waits. A trained branch sends one update to each of the 16 tables: its row, slot and outcome. The update moves the weight of that slot by +1 if the branch was taken and -1 if not, saturating at +127 and -128. ``TRAINED`` counts trained branches, each once. The index unit drops no update after its branch is decided, and a table half drops one only by the discard rule below.
 
@@ -184,7 +184,7 @@ The slave has no wait states: ``hreadyout`` is always 1 and ``hresp`` always 0 (
      - ``STATUS``
      - RO
      - 0
-     - bit 0 core ready (``lookup_ready`` as last transferred, 0 during a core reset)
+     - bit 0 core ready (``lookup_ready`` as last transferred, cleared by a core reset as given in Resets)
    * - 0x0C
      - ``TRAINED``
      - RO
@@ -196,12 +196,12 @@ The slave has no wait states: ``hreadyout`` is always 1 and ``hresp`` always 0 (
      - 0
      - count of dropped branches (full buffer and stale snapshot) plus discarded updates (one of a branch's sixteen each), wraps at 2^32
 
-``CONTROL`` and ``THRESHOLD`` reach the core by a continuous transfer. A value written in a data phase is in use in the core no more than 64 ``clk`` cycles after that data phase ends. A write that meets a transfer in progress is carried by the next one, and the order of writes to one register is kept. ``STATUS``, ``TRAINED`` and ``DROPPED`` are copies taken from the core by a second continuous transfer, and are no more than 64 ``clk`` cycles old when read, except during a core reset (see Resets). Back-to-back transfers, a write followed by a read of the same register in the next cycle included, return the written value. Each transfer moves a whole word: a reset of either side that cuts one leaves the other side with the whole old word or the whole new one, never a mix of their bits.
+``CONTROL`` and ``THRESHOLD`` reach the core by a continuous transfer. A value written in a data phase is in use in the core no more than 64 ``clk`` cycles after that data phase ends. A write that meets a transfer in progress is carried by the next one, and the order of writes to one register is kept. ``STATUS``, ``TRAINED`` and ``DROPPED`` are copies taken from the core by a second continuous transfer, and are no more than 64 ``clk`` cycles old when read, except during a core reset (see Resets). Either clock may stop outside its reset, and the bounds of 64 ``clk`` cycles then count only cycles in which both clocks run. Back-to-back transfers, a write followed by a read of the same register in the next cycle included, return the written value. Each transfer moves a whole word: a reset of either side that cuts one leaves the other side with the whole old word or the whole new one, never a mix of their bits.
 
 Resets
 ~~~~~~
 
-A core reset (``rst_n`` low) is synchronized inside and takes effect at the fourth rising edge of ``clk`` after ``rst_n`` falls, at the latest. ``lookup_ready`` is then 0. Records accepted in the last five cycles before it falls may return no rows, and rows that do return are correct. The core reset clears the retire buffer, the queues, the credits and the counts, and each table half writes 0 to its 128 rows, which takes 128 cycles. ``lookup_ready`` rises once every bank has finished and a configuration transfer has completed after the reset. While it is 0 no record or retire is taken: no rows return, nothing is buffered and nothing is counted. A lookup in the first cycle with ``lookup_ready`` at 1 is taken. The AHB port keeps working during a core reset. From the third rising edge of ``hclk`` after the core reset takes effect, ``STATUS``, ``TRAINED`` and ``DROPPED`` read 0, and so does a read in the first ``hclk`` cycle after ``rst_n`` rises. ``STATUS`` reads 1 again only after ``lookup_ready`` has risen, and no more than 64 ``clk`` cycles after. Before the third edge a read may still return the values from before the reset. The shortest core reset clears them in the same way.
+A core reset (``rst_n`` low) is synchronized inside and takes effect at the fourth rising edge of ``clk`` after ``rst_n`` falls, at the latest. ``lookup_ready`` is then 0. Records accepted in the last five cycles before it falls may return no rows, and rows that do return are correct. The core reset clears the retire buffer, the queues, the credits and the counts, and each table half writes 0 to its 128 rows, which takes 128 cycles. ``lookup_ready`` rises once every bank has finished and a configuration transfer has completed after the reset. While it is 0 no record or retire is taken: no rows return, nothing is buffered and nothing is counted. A lookup in the first cycle with ``lookup_ready`` at 1 is taken. The AHB port keeps working during a core reset. From the third rising edge of ``hclk`` after the core reset takes effect, ``STATUS``, ``TRAINED`` and ``DROPPED`` read 0 until the core is ready again, whatever the width of the reset pulse. Before that edge a read may still return the values from before the reset, even after ``rst_n`` has risen. Reads of the three registers therefore return 0 from four ``clk`` edges and three ``hclk`` edges after ``rst_n`` falls at the latest, about 11 ns at the rated clocks, and software must wait that long after it starts a core reset before it polls ``STATUS``. ``STATUS`` reads 1 again only after ``lookup_ready`` has risen, and no more than 64 ``clk`` cycles after.
 
 A fabric reset (``hresetn`` low) returns ``CONTROL`` and ``THRESHOLD`` to their reset values and clears the copies of ``STATUS``, ``TRAINED`` and ``DROPPED`` until the next transfer from the core. During it the slave takes no transfer and ``hreadyout`` is 1. A transfer in the first cycle after ``hresetn`` rises completes normally. The core keeps running and keeps its counts. Until the first configuration transfer after ``hresetn`` rises, it keeps the configuration that it last received, which is a whole word that software wrote before the reset, and from that transfer on it uses the reset values of ``CONTROL`` and ``THRESHOLD``.
 
@@ -244,8 +244,8 @@ Where requests meet
      - the core keeps the old word or takes the cut one, whole, and takes the reset values with the first transfer after the reset
    * - a core reset during a status transfer
      - the fabric's copies keep the old word or take the cut one, whole, and then read 0 until the core is ready again
-   * - a read of ``STATUS`` during a core reset or in the first ``hclk`` cycle after it
-     - returns 0
+   * - a read of ``STATUS`` after ``rst_n`` falls
+     - may return the value from before the reset until four ``clk`` edges and three ``hclk`` edges after the fall (about 11 ns), and returns 0 from then until the core is ready again, whatever the width of the pulse
    * - a lookup in the first cycle after ``lookup_ready`` rises
      - is taken and answered five cycles later
 

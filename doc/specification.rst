@@ -183,10 +183,11 @@ While the synchronized flag is set, the slave clears its copies rather than mask
 zero into ``STATUS``, ``TRAINED`` and ``DROPPED`` and drops any word that a transfer brings in that cycle, so a word
 that the fabric takes from a transfer that the reset cut is cleared at the next edge. When the flag falls, the copies
 hold zero and never a word from before the reset. The first request after the reset rises one ``clk`` cycle before
-the flag falls, and both cross by two synchronizer stages, so the fabric sees the request no later than the fall. Its
-word arrives either in the last ``hclk`` cycle of the flag, and is dropped, or in the first cycle after it, and is
-taken, depending on the phase of the two clocks. The copies read zero in both cases, because that word carries a core
-that is not ready and zero counts. ``STATUS`` reads 1 again only after ``lookup_ready`` has risen.
+the flag falls. The request and the flag cross by two-stage synchronizers of their own, each with a data path of up to
+one core cycle, so the fabric sees the request within one ``hclk`` cycle of the fall, before or after it. Its word is
+dropped if it arrives while the flag is still set and taken otherwise, and the copies read zero in every case, because
+that word carries a core that is not ready and zero counts. ``STATUS`` reads 1 again only after ``lookup_ready`` has
+risen.
 
 A fabric reset alone returns ``CONTROL`` and ``THRESHOLD`` to their reset values and clears the status copies. The
 core keeps running and keeps its counts, and it takes the reset configuration with the next transfer. A transfer that
@@ -323,7 +324,7 @@ in one sum. A trained branch counts once in the trained count even when some of 
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of about 385 x 193 um. The four banks stand in one row along the north edge, ``u_bank0`` at
+The top is a 2:1 rectangle of 500.256 x 250.290 um. The four banks stand in one row along the north edge, ``u_bank0`` at
 the west, with channels of about 10 um between them. ``u_bank2`` and ``u_bank3`` are placed mirrored about the vertical
 axis. The south row holds ``u_index`` in the middle, under the centre of the bank row, and the top's own logic:
 
@@ -369,7 +370,7 @@ Clock tree
 ``clk`` enters at the south-west corner. M7 runs north and south in this kit and M6 east and west, so the top's trunk
 runs east on M6 in the channel between the bank row and the south row, on tracks kept free for it. It drops on M7 to each
 partition's clock pin, at the middle of the south edge of a bank and on the north edge of the index unit. The trunk is
-balanced to the farthest tap, ``u_bank3``, about 430 um from the corner, and delay is added on the nearer taps and on
+balanced to the farthest tap, ``u_bank3``, about 570 um from the corner, and delay is added on the nearer taps and on
 the index unit's.
 
 The trunk is a chain of ``BUFx16f`` buffers, one at the pin and one in the channel under each partition's clock pin.
