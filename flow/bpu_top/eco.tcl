@@ -14,13 +14,39 @@ set hold_floor 10
 # Here each group of the core clock whose latest sink comes after the target loses delay buffers next to its root,
 # one at a time, until it meets the target or has one left. Nothing is added, so no group gets later. The top's
 # hold floor and repair below then mend the paths that an earlier clock shortens.
-# The first delay buffer of each chain, which the clock branch feeds, stays. Taking it off puts the root buffer's
-# larger input on the branch, and the session then estimates the branch's whole routed net from its placement. In
+# The first delay buffer of a chain that a clock branch feeds stays. Taking it off puts the root buffer's larger
+# input on the branch, and the session then estimates the branch's whole routed net from its placement. In
 # release run 5 the base top's ECO took all three off clk_registers_245_5_1 and read that group at 470.9 ps, against
 # 587.9 ps once routed and extracted; clk_registers_245_6_0, on the same branch, then read under the target and
 # kept its buffers, and came out at 628.5 ps against 615.7 ps before the ECO. The south-edge row registers there set
 # the port registers' spread at SS to 67.1 ps against sign-off's 62.5 ps.
 set clock_target 570.0
+
+# A chain fed by a net whose pins lie within this span (um) can lose its first delay buffer too. A partition's tap net
+# reaches only its root's chain and a branch buffer, within about 3 um of the tap buffer, so its estimate holds. In
+# release run 6 the merged top kept one on u_bank3 at 593.1 ps, which set the merged hierarchy's register skew at SS to
+# 103.4 ps, from u_bank2's earliest register to u_bank3's latest.
+set short_feed_span 10.0
+
+# Half-perimeter in um of the pins of a net
+proc net_span {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return inf
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {($width + $height) / double($dbu)}]
+}
 
 # A partition's own latency in context: its view's late clock tree path, written with the clock pin undriven, plus
 # what the slew at the driven pin adds. Flat analysis of runs/release-1 put the latest sink 18.9 ps (each bank) and
@@ -28,7 +54,7 @@ set clock_target 570.0
 set partition_clock_context 21.0
 
 proc eco_edits {} {
-  global clock_target partition_clock_context
+  global clock_target partition_clock_context short_feed_span
   set views {}
   dict for {cell view} [partition_clock_views] {
     lassign $view early late load
@@ -41,7 +67,8 @@ proc eco_edits {} {
     set first_last [lindex [group_arrival $root $views] 1]
     set last $first_last
     set count 0
-    while {$last > $clock_target && [llength $delays] > 1} {
+    set keep [expr {[net_span $feed] <= $short_feed_span ? 0 : 1}]
+    while {$last > $clock_target && [llength $delays] > $keep} {
       set input [remove_clock_delay $root [lindex $delays 0]]
       set delays [lrange $delays 1 end]
       est::estimate_parasitic_net [get_nets [$input getName]]
