@@ -560,6 +560,18 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 
      - ``--release`` passes at all five
 
+   * - :doc:`top-eco-clock-2`
+     - ``97842e3``
+     - merged hierarchy from an empty build, top ECO to final
+     - sign-off of ``bpu_top-merged``
+     - +93.9 (merged top)
+     - 0
+     - +12.9 at FF (merged top)
+     - 0
+     - 0
+     - 
+     - flat register skew at SS 84.8 ps
+
 .. toctree::
    :hidden:
 
@@ -586,3 +598,4 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    release-5
    top-eco-clock-1
    release-6
+   top-eco-clock-2

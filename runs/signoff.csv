@@ -73,16 +73,16 @@ bpu_top-merged,bench_trained_per_kcycle_busy,1132.7
 bpu_top-merged,bench_trained_per_kcycle_idle,1996
 bpu_top-merged,bench_trained_per_kcycle_loop,1937.8
 bpu_top-merged,bench_trained_per_kcycle_loop_entry,1932.5
-bpu_top-merged,cell_area_um2,1720.57
+bpu_top-merged,cell_area_um2,1720.6
 bpu_top-merged,core_area_um2,123593
 bpu_top-merged,die_area_um2,125209
 bpu_top-merged,excepted_endpoints,324
 bpu_top-merged,exceptions,17
-bpu_top-merged,hold_slack_ns,0.012931
+bpu_top-merged,hold_slack_ns,0.012905
 bpu_top-merged,max_delays_ns,1.25
 bpu_top-merged,period_ns,1.25
-bpu_top-merged,power_mw,292.767
-bpu_top-merged,setup_slack_ns,0.093886
+bpu_top-merged,power_mw,292.765
+bpu_top-merged,setup_slack_ns,0.093887
 bpu_top-merged,synth_cells,5197
 bpu_top-merged,timed_endpoints,15462
-bpu_top-merged,wire_length_um,278253
+bpu_top-merged,wire_length_um,278255

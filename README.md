@@ -7,7 +7,9 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 Release 1.1 is signed off. It is built from commit `808f3b9` by release run 6 (runs/release-6): `make -j6 -O signoff RELEASE=1 SIGNOFF_CORES=4` from a clean checkout with an empty `build/`, both revisions, in 15,585 s (4 h 20 min) from the first start on 15 cores, within the five hours set for it. The run was stopped once, when the kernel ended the merged bank's routing for want of memory taken by trial runs beside it, and resumed in the same build.
 
 - `signoff run --release` gives `SIGNOFF PASS` at `bpu_index`, `bpu_bank`, `bpu_bank-merged`, `bpu_top` and `bpu_top-merged` (34 checks each).
-- Own checks pass but for two listed in `signoff/pending`: the base bank's utilization, 38.9% against 49 to 51%, and the merged hierarchy's flat register skew at SS, 103.4 ps against 100 ps. `make merged-frozen` passes at the bank and the top.
+- Own checks pass but for two: the base bank's utilization, 38.9% against 49 to 51%, and the merged hierarchy's flat register skew at SS, 103.4 ps against 100 ps. `make merged-frozen` passes at the bank and the top.
+
+After release 1.1, the top's post-route ECO lets a partition's clock chain lose its last delay buffer. On the merged hierarchy this brings the flat register skew at SS to 84.8 ps and the insertion to 570.6 ps, and `bpu_top-merged` gives `SIGNOFF PASS` on it (runs/top-eco-clock-2). The base top's ECO makes the same edits as before. No release run has built this yet, and the base bank's utilization stays the one item in `signoff/pending`.
 
 Release 1.0.1 was commit `406a376` (release run 4). Changed since then:
 
@@ -33,7 +35,7 @@ Figures marked release run 6 come from the signed-off release 1.1 (`808f3b9`, ru
 | trained per 1,000 cycles, one-block loop | at least 900 | 1,000.4 | 1,937.8 (own goal at least 1,800) |
 | cells as placed | about 108,000 | 102,362: bank 20,523 each, index 11,899, top 8,371 (window 97,200 to 118,800; release run 6) | 164,141 against the corrected plan of 169,960: bank 35,966 each, top 8,378 (release run 6) |
 | SLVT share | at most 28% | 14.9% over the hierarchy as placed | 13.1% |
-| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 576.4 ps and 72.7 ps at SS, 363.0 and 62.1 ps at FF, flat from the `clk` port to every register and SRAM (release run 6) | 589.1 ps and 103.4 ps at SS, over the skew limit and listed; 372.9 and 79.8 ps at FF (release run 6) |
+| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 576.4 ps and 72.7 ps at SS, 363.0 and 62.1 ps at FF, flat from the `clk` port to every register and SRAM (release run 6) | 570.6 ps and 84.8 ps at SS, 362.6 and 69.5 ps at FF (runs/top-eco-clock-2, after release 1.1; release run 6 gave 589.1 and 103.4 ps at SS, over the skew limit) |
 | static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.76%, index 0.66%, top 1.48% (release run 6) | bank 0.75%; top 1.48% (release run 6) |
 | power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions (release run 6) | bank 61.1 mW; top 292.8 mW with the partitions (release run 6) |
 | top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (at most 125,210 um2), channels 10.37 to 11.07 um | the base's |
@@ -104,6 +106,6 @@ Results go to `build/`, which is not committed.
 - The bank's handling of an update that arrives while it clears its rows after a reset (lost to the clearing write, credit returned) is stated in the specification but not checked, because no input at the top's ports can make one arrive (review row DR-30). The last cycle of each transfer wait after a reset rests on its derivation, because RTL simulation shows no late synchronizer stage. The other reset details of that row are checked by the bench under `make bench`, by name inside the design, so sign-off's bench runs do not include them.
 - The merged revision's credit proof takes the last-flag result of its queue proof as an assumption and checks one half a task (runs/reset-credits-1, "Merged revision at depth 20").
 - The tops' databases do not repeat byte for byte, because the pin access points are numbered in an order that changes from run to run (most likely the order in which the pin access threads finish). Two builds of each top are equal in DEF, guides and access points by place at every stage (runs/determinism-1). A routed repair pass of the ECO stage can still differ between runs on the same bytes, since the resizer leaves a varying set of untouched nets without wires; the merged top no longer routes such a pass, and the base top's passes came out equal in the one comparison made.
-- The merged hierarchy's flat register skew at SS is 103.4 ps against 100 ps in release run 6 (84.9 ps in release run 5), with insertion 589.1 ps within 600 ps. The ECO now keeps the first delay buffer of each chain, and this was not traced further. `bpu_top-merged` passes sign-off, whose port skew check passes.
+- Release 1.1 misses the merged hierarchy's flat register skew at SS, 103.4 ps against 100 ps, because its ECO kept the last delay buffer of `u_bank3`'s chain. Main mends it (84.8 ps, runs/top-eco-clock-2), and a release run has still to build it.
 - Partition detailed routing still takes 2,376 to 3,358 s a partition in a release run (runs/routing-time-1). The new density and layer settings cut the router's work by 10 to 24%, and the merged bank's thread count does the rest.
 - The top's clock tree still reads the branch wires across the index unit short when it balances on global routes; the post-route ECO corrects for it (runs/top-eco-clock-1). Its log line counting moved delay buffers undercounted where a late group stayed late (runs/release-6); `26d8635`, after release 1.1, mends the count, which changes no cell.
