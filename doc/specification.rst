@@ -383,7 +383,7 @@ share the delay that matches them to the partitions, and its derate, on their br
 built and again on the global routes, because the drops to the south edge come out slower once routed. On the routed
 and extracted top, the post-route ECO takes delay buffers off next to the root of every group whose latest sink is
 later than 570 ps. The first buffer of a chain that a branch feeds stays, because the ECO reads a long routed branch
-net badly once it changes the net's loads. A partition's chain, which its tap feeds over about 3 um, can lose every
+net badly once it changes the net's loads. A partition's chain, whose tap net spans under 5 um, can lose every
 buffer. Where a group is still late with no buffer left to lose, its branch loses as many of its own delay buffers as
 bring that group nearest 570 ps, keeping the first, and every other group on the branch gains as many in front of its
 root. The trunk, the taps and the upper levels of the trees are routed on M6 and M7 alone, the trunk at twice the

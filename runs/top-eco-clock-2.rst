@@ -133,6 +133,10 @@ The merged top after the fixed ECO, from its final stage:
 Not run or open
 ---------------
 
+- The commit after ``97842e3`` measures the feeding net by ``getTermBBox`` in place of a proc of its own, with the
+  same 10 um bound. Its ECO stage was not run again. On both tops' routed databases (``5_2_detail_route.odb``), the
+  two measures agree to 0.01 um on every chain's feeding net and give the same decision for all 52 (base) and 51
+  (merged) groups, so the edits are the ones above. The stage's hash changes, so the next build runs it again.
 - No release run has built ``97842e3``. Release 1.1 (``808f3b9``) keeps its 103.4 ps, and the integration notes give
   release 1.1's figures.
 - The base top was not signed off again, for the reason above, and the base hierarchy's flat checks were not run in

@@ -12,8 +12,8 @@ set hold_floor 10
 # have no delay buffer, set the balance target, and every other group was delayed to meet them; the partitions at
 # the east end then came out latest, and u_bank3's SRAMs set an insertion of 603.7 ps against 600 ps.
 # Here each group of the core clock whose latest sink comes after the target loses delay buffers next to its root,
-# one at a time, until it meets the target or has one left. Nothing is added, so no group gets later. The top's
-# hold floor and repair below then mend the paths that an earlier clock shortens.
+# one at a time, until it meets the target or has only the buffer that must stay. Nothing is added, so no group gets
+# later. The top's hold floor and repair below then mend the paths that an earlier clock shortens.
 # The first delay buffer of a chain that a clock branch feeds stays. Taking it off puts the root buffer's larger
 # input on the branch, and the session then estimates the branch's whole routed net from its placement. In
 # release run 5 the base top's ECO took all three off clk_registers_245_5_1 and read that group at 470.9 ps, against
@@ -23,30 +23,10 @@ set hold_floor 10
 set clock_target 570.0
 
 # A chain fed by a net whose pins lie within this span (um) can lose its first delay buffer too. A partition's tap net
-# reaches only its root's chain and a branch buffer, within about 3 um of the tap buffer, so its estimate holds. In
-# release run 6 the merged top kept one on u_bank3 at 593.1 ps, which set the merged hierarchy's register skew at SS to
-# 103.4 ps, from u_bank2's earliest register to u_bank3's latest.
+# reaches only its root's chain and a branch buffer beside the tap buffer, 2.5 to 4.8 um of pin span, so its estimate
+# holds. In release run 6 the merged top kept one on u_bank3 at 593.1 ps, which set the merged hierarchy's register
+# skew at SS to 103.4 ps, from u_bank2's earliest register to u_bank3's latest.
 set short_feed_span 10.0
-
-# Half-perimeter in um of the pins of a net
-proc net_span {net} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] == 0} {
-    return inf
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [expr {($width + $height) / double($dbu)}]
-}
 
 # A partition's own latency in context: its view's late clock tree path, written with the clock pin undriven, plus
 # what the slew at the driven pin adds. Flat analysis of runs/release-1 put the latest sink 18.9 ps (each bank) and
@@ -67,7 +47,8 @@ proc eco_edits {} {
     set first_last [lindex [group_arrival $root $views] 1]
     set last $first_last
     set count 0
-    set keep [expr {[net_span $feed] <= $short_feed_span ? 0 : 1}]
+    set span [$feed getTermBBox]
+    set keep [expr {([$span dx] + [$span dy]) / 1000.0 <= $short_feed_span ? 0 : 1}]
     while {$last > $clock_target && [llength $delays] > $keep} {
       set input [remove_clock_delay $root [lindex $delays 0]]
       set delays [lrange $delays 1 end]
