@@ -132,7 +132,7 @@ release 1.1, measured, flat from the pin over the routed hierarchy (``make clock
      - 62.1 ps
    * - merged, SS
      - 589.1 ps
-     - 103.4 ps, over the limit and open in ``signoff/pending``
+     - 103.4 ps in release 1.1, over the limit (README, Open items)
    * - merged, FF
      - 372.9 ps
      - 79.8 ps

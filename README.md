@@ -102,7 +102,6 @@ Results go to `build/`, which is not committed.
 
 - The base bank's utilization window cannot hold with the outline that the full merge rule needs (review row DR-24): 38.9% as placed against 49 to 51%, listed in `signoff/pending`.
 - The merged hierarchy places 164,137 cells. The full merge rule costs about 15,500 cells a bank where the requirements estimate 2,200, so the merged plan is corrected to 169,960 cells from the measured growth (`make merged-size`).
-- The merged top's ECO stage cannot lift its last hold path above the top's 10 ps floor on the flow's extraction (+5.0 ps at FF in release run 3, a scan input of `g_bank[1]`). Sign-off reads hold as passing. The stage now drops a pass that moves no missed figure before routing it (runs/determinism-1).
 - The bank's handling of an update that arrives while it clears its rows after a reset (lost to the clearing write, credit returned) is stated in the specification but not checked, because no input at the top's ports can make one arrive (review row DR-30). The last cycle of each transfer wait after a reset rests on its derivation, because RTL simulation shows no late synchronizer stage. The other reset details of that row are checked by the bench under `make bench`, by name inside the design, so sign-off's bench runs do not include them.
 - The merged revision's credit proof takes the last-flag result of its queue proof as an assumption and checks one half a task (runs/reset-credits-1, "Merged revision at depth 20").
 - The tops' databases do not repeat byte for byte, because the pin access points are numbered in an order that changes from run to run (most likely the order in which the pin access threads finish). Two builds of each top are equal in DEF, guides and access points by place at every stage (runs/determinism-1). A routed repair pass of the ECO stage can still differ between runs on the same bytes, since the resizer leaves a varying set of untouched nets without wires; the merged top no longer routes such a pass, and the base top's passes came out equal in the one comparison made.
