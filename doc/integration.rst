@@ -115,8 +115,8 @@ Clock and reset
 
 ``clk`` enters at the south-west corner and should come from the core's clock spine. The specification gives at most
 600 ps of insertion delay from the ``clk`` pin to any register or SRAM clock pin and at most 100 ps of skew across the
-whole hierarchy, so that you can balance fetch's tree to the block. Release run 6 (runs/release-6), which signed off
-release 1.1, measured, flat from the pin over the routed hierarchy (``make clock-skew``):
+whole hierarchy, so that you can balance fetch's tree to the block. Release run 7 (runs/release-7), which signed off
+release 1.2, measured, flat from the pin over the routed hierarchy (``make clock-skew``):
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +131,11 @@ release 1.1, measured, flat from the pin over the routed hierarchy (``make clock
      - 363.0 ps
      - 62.1 ps
    * - merged, SS
-     - 589.1 ps
-     - 103.4 ps in release 1.1, over the limit (README, Open items)
+     - 570.6 ps
+     - 84.8 ps
    * - merged, FF
-     - 372.9 ps
-     - 79.8 ps
+     - 362.6 ps
+     - 69.5 ps
 
 Balance fetch to the mean arrival of the block's port registers, which the port budgets below count from.
 
@@ -282,9 +282,9 @@ no more than 64 ``clk`` cycles old.
 Known limits
 ------------
 
-- Release 1.1 gives ``SIGNOFF PASS`` at every level of both revisions, and two of the project's own checks are open
-  (release run 6). The merged hierarchy's register skew at SS is 103.4 ps against 100 ps, and the base bank's
-  utilization is 38.9% against 49 to 51%. The merged top's worst hold at FF is +12.9 ps in sign-off.
+- Release 1.2 gives ``SIGNOFF PASS`` at every level of both revisions, and one of the project's own checks is open
+  (release run 7): the base bank's utilization is 38.9% against 49 to 51%. The merged top's worst hold at FF is
+  +12.9 ps in sign-off.
 - Timing arcs through the SRAMs rest on the kit's typical-only SRAM view, and the SRAM itself is the kit's
   ``fakeregfile_128x64``, a placeholder with no silicon behind it.
 - ``top.sdc`` takes the mean register clock arrival from a helper of the sign-off tool on this machine (Hand-off

@@ -485,7 +485,7 @@ Outlines as built
 The planning table above is superseded. The outlines were fixed at RTL freeze, and the bank's was then enlarged for
 the full merge rule (see "Merged revision", Size), which widens the top with the bank row. The limits' die areas state
 the outlines as built: at most 13,605 um2 for the bank, 125,210 um2 for the top and 6,840 um2 for the index unit. The
-built figures come from release run 2: cells as placed (``make targets``), and the cell area per cell and the die
+built figures come from release run 7: cells as placed (``make targets``), and the cell area per cell and the die
 from the sign-off run of the routed database.
 
 .. list-table::
@@ -501,9 +501,9 @@ from the sign-off run of the routed database.
    * - bank, base
      - 104.004 x 103.950 (10,812 um2)
      - 116.640 x 116.640 (13,605 um2)
-     - 20,476
+     - 20,523
      - 38.9%
-     - 0.139
+     - 0.140
    * - bank, merged
      - 104.004 x 103.950 (10,812 um2)
      - 116.640 x 116.640 (13,605 um2)
@@ -513,13 +513,13 @@ from the sign-off run of the routed database.
    * - index unit
      - 101.088 x 67.500 (6,823 um2, against at most 6,840)
      - unchanged
-     - 11,896
+     - 11,899
      - 52.9%
      - 0.142
    * - top
      - 448.848 x 224.640 (100,830 um2)
      - 500.256 x 250.290 (125,209 um2)
-     - 8,370 (base)
+     - 8,371 (base)
      - channels 10.37 to 11.07 um
      -
 
@@ -1129,10 +1129,10 @@ Almost all of the growth is in the queues.
      - 69.5%
    * - merged
      - 116.640 x 116.640 um
-     - 55.1% (release run 2)
+     - 55.1% (release run 7)
    * - base
      - 116.640 x 116.640 um
-     - 38.9% (release run 2)
+     - 38.9% (release run 7)
 
 The outline fixed at RTL freeze could not hold the merged bank at 55% (54 to 56), so the bank outline of both revisions
 is 116.640 um square, with a core of 114.48 um square (2,120 sites by 424 rows). The base then fills about 39% of it

@@ -572,6 +572,18 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
      - 
      - flat register skew at SS 84.8 ps
 
+   * - :doc:`release-7`
+     - ``6a5af67``
+     - both revisions, every level
+     - sign-off
+     - +37.0 (merged bank)
+     - 0
+     - +6.8 at FF (index)
+     - 0
+     - 0
+     - 
+     - ``--release`` passes at all five; merged flat register skew at SS 84.8 ps
+
 .. toctree::
    :hidden:
 
@@ -599,3 +611,4 @@ Each row is one run of the flow that decided something. WNS and TNS are setup at
    top-eco-clock-1
    release-6
    top-eco-clock-2
+   release-7

@@ -4,45 +4,39 @@ Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron bran
 
 ![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
 
-Release 1.1 is signed off. It is built from commit `808f3b9` by release run 6 (runs/release-6): `make -j6 -O signoff RELEASE=1 SIGNOFF_CORES=4` from a clean checkout with an empty `build/`, both revisions, in 15,585 s (4 h 20 min) from the first start on 15 cores, within the five hours set for it. The run was stopped once, when the kernel ended the merged bank's routing for want of memory taken by trial runs beside it, and resumed in the same build.
+Release 1.2 is signed off. It is built from commit `6a5af67` by release run 7 (runs/release-7): `make -j6 -O signoff RELEASE=1 SIGNOFF_CORES=4` from a clean checkout with an empty `build/`, both revisions, in 16,663 s (4 h 38 min) from the start on 15 cores, within the five hours set for it, without a stop.
 
 - `signoff run --release` gives `SIGNOFF PASS` at `bpu_index`, `bpu_bank`, `bpu_bank-merged`, `bpu_top` and `bpu_top-merged` (34 checks each).
-- Own checks pass but for two: the base bank's utilization, 38.9% against 49 to 51%, and the merged hierarchy's flat register skew at SS, 103.4 ps against 100 ps. `make merged-frozen` passes at the bank and the top.
+- Own checks pass but for one: the base bank's utilization, 38.9% against 49 to 51%, listed in `signoff/pending`. `make merged-frozen` passes at the bank and the top.
 
-After release 1.1, the top's post-route ECO lets a partition's clock chain lose its last delay buffer. On the merged hierarchy this brings the flat register skew at SS to 84.8 ps and the insertion to 570.6 ps, and `bpu_top-merged` gives `SIGNOFF PASS` on it (runs/top-eco-clock-2). The base top's ECO makes the same edits as before. No release run has built this yet, and the base bank's utilization stays the one item in `signoff/pending`.
+Release 1.1 was commit `808f3b9` (release run 6). Changed since then:
 
-Release 1.0.1 was commit `406a376` (release run 4). Changed since then:
-
-- The top's post-route ECO keeps the first delay buffer of each clock chain and moves delay buffers off a branch whose late group has none left, and each partition's abstract obstructs its whole outline (runs/top-eco-clock-1). The base top's port skew at SS fell from 67.1 ps in release run 5 to 23.2 ps against 62.5 ps.
-- Review row DR-30 is closed but for two parts: the specification states the reset details that it listed, and the bench checks each under `make bench`, with five bad inputs in `tests/cases/`. The merged revision's credit loop is proven at the full queue depth of 20 (runs/reset-credits-1).
-- Review row DR-26 is closed without an RTL change. A bench case (`test=short_reset`) and a proof (`make reset-proof`) show that a core reset of one cycle restarts the credit loop, and both fail on the hazard that the row states, kept as `tests/cases/dr26_credit_register.patch` (runs/reset-credits-1). The integration notes drop the three-cycle rule for `rst_n`.
-- Flow: the stages hash `vars.key`, the settings without the thread count and without the checkout's and build folder's paths, so a level built at one `NUM_CORES` or in another folder with equal inputs is not rebuilt. The post-route ECO drops a repair pass that improves no missed figure before routing it.
-- Partitions: the placer's target density follows each level's utilization, and global routing keeps more of M2 and M3 free for the detailed router (specification, "Floorplan"; runs/routing-time-1).
-- Release schedule: each level's thread count is fixed in the Makefile (bank 4, merged bank 7, index unit 4, top 6), so a level repeats under any `make -j`. `make signoff` is one make that builds the merged revision at full priority and the base at `nice 5`, and runs every sign-off run and own check as soon as its inputs are there. With `RELEASE=1` each level gets one `--release` run, after a recorded run of the checks that give its figures, since `signoff` refuses `--record` beside `--release`.
-- `make compare-builds` compares two builds of a level stage by stage. Each top built twice at four threads is equal in content at every stage. Their databases differ in bytes from global routing on, where the pin access points are numbered in another order (runs/determinism-1).
+- The top's post-route ECO lets a partition's clock chain lose its last delay buffer. It keeps a chain's first delay buffer only where the net that feeds the chain spans more than 10 um, as a branch does; a partition's tap net spans 2.5 to 4.8 um (specification, "Clock tree"). The merged hierarchy's flat register skew at SS falls from 103.4 ps to 84.8 ps (runs/top-eco-clock-2, runs/release-7). The base top's ECO makes the same edits as before.
+- The ECO's log line that counts delay buffers moved between a branch and its groups no longer undercounts where a late group stays late. No cell changes.
+- Documents: status reads after a core reset, the take-up and threshold of a waiting update pair, `lookup_ready` and the enables, the clock period range for the transfers, clocks stopped outside reset, the crossing of the stale flag, and the built top outline.
 
 ## Targets
 
-Figures marked release run 6 come from the signed-off release 1.1 (`808f3b9`, runs/release-6, runs/signoff.csv); the partitions' equal release run 5's. The rest come from release run 3 (`make signoff` at `2876513`, runs/release-3).
+Every figure comes from release run 7, which signed off release 1.2 (`6a5af67`, runs/release-7, runs/signoff.csv).
 
 | target | specification | base | merged |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +162.6 ps, index +54.0 ps, top +116.9 ps in sign-off; flat +57.5 ps (release run 6) | bank +37.0 ps, top +93.9 ps in sign-off; flat +53.1 ps (release run 6) |
-| hold at SS and FF, 10 ps uncertainty | met | bank +6.9 ps, index +6.8 ps, top +17.5 ps at FF in sign-off; flat +6.8 ps at FF (release run 6) | bank +11.9 ps, top +12.9 ps at FF in sign-off; flat +6.8 ps at FF (release run 6) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +162.6 ps, index +54.0 ps, top +116.9 ps in sign-off; flat +57.5 ps | bank +37.0 ps, top +93.9 ps in sign-off; flat +57.5 ps |
+| hold at SS and FF, 10 ps uncertainty | met | bank +6.9 ps, index +6.8 ps, top +17.5 ps at FF in sign-off; flat +6.8 ps at FF | bank +11.9 ps, top +12.9 ps at FF in sign-off; flat +6.8 ps at FF |
 | lookup to rows | 5 cycles | 5 on every lookup (bench `test=lookup`) | 5 (same bench on the merged copy) |
 | trained per 1,000 cycles, lookups idle | at least 1,700 | 1,856.5 | 1,996.0 |
 | trained per 1,000 cycles, lookup every cycle | at least 800 | 886.4 | 1,132.7 |
 | trained per 1,000 cycles, one-block loop | at least 900 | 1,000.4 | 1,937.8 (own goal at least 1,800) |
-| cells as placed | about 108,000 | 102,362: bank 20,523 each, index 11,899, top 8,371 (window 97,200 to 118,800; release run 6) | 164,141 against the corrected plan of 169,960: bank 35,966 each, top 8,378 (release run 6) |
+| cells as placed | about 108,000 | 102,362: bank 20,523 each, index 11,899, top 8,371 (window 97,200 to 118,800) | 164,141 against the corrected plan of 169,960: bank 35,966 each, top 8,378 |
 | SLVT share | at most 28% | 14.9% over the hierarchy as placed | 13.1% |
-| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 576.4 ps and 72.7 ps at SS, 363.0 and 62.1 ps at FF, flat from the `clk` port to every register and SRAM (release run 6) | 570.6 ps and 84.8 ps at SS, 362.6 and 69.5 ps at FF (runs/top-eco-clock-2, after release 1.1; release run 6 gave 589.1 and 103.4 ps at SS, over the skew limit) |
-| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.76%, index 0.66%, top 1.48% (release run 6) | bank 0.75%; top 1.48% (release run 6) |
-| power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions (release run 6) | bank 61.1 mW; top 292.8 mW with the partitions (release run 6) |
+| insertion delay and skew across the hierarchy | 600 ps, 100 ps | 576.4 ps and 72.7 ps at SS, 363.0 and 62.1 ps at FF, flat from the `clk` port to every register and SRAM | 570.6 ps and 84.8 ps at SS, 362.6 and 69.5 ps at FF |
+| static IR drop, 1.8 mW per SRAM | 3% a rail: 0.8% a partition, 2.2% top | bank 0.76%, index 0.66%, top 1.48% | bank 0.75%; top 1.48% |
+| power at TT on the bench workload | | bank 56.9 mW, index 42.0 mW, top 276.0 mW with the partitions | bank 61.1 mW; top 292.8 mW with the partitions |
 | top outline | 2:1, channels at most 12 um | 500.26 x 250.29 um (at most 125,210 um2), channels 10.37 to 11.07 um | the base's |
 | bank outline | near square, 55% merged (about 50% base) | 116.64 x 116.64 um (at most 13,605 um2), 38.9% as placed | the base's, 55.1% as placed |
 | index outline | 3:2 at 53% | 101.09 x 67.50 um, 52.9% as placed | the base's index unit |
 | routing layers, DRC | partitions M6, top M7, clean | every level 0 router violations; every level passes `drc` | bank and top 0 router violations; bank passes `drc`; top passes `drc` |
-| mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 (release run 6) | bank 28/30 and 19/20; top 30/30 and 18/20 (release run 6) |
+| mutants caught, all and control | at least 85% and 70% | bank 30/30 and 20/20, index 29/30 and 15/20, top 29/30 and 17/20 | bank 28/30 and 19/20; top 30/30 and 18/20 |
 
 ## Outlines
 
@@ -51,7 +45,7 @@ The RTL is frozen at commit `701bb6d`. The outlines were fixed at that point fro
 | level | die (um) | core (um) | placed base | placed merged |
 |---|---|---|---|---|
 | `bpu_top` | 500.256 x 250.290 (2:1) | 498.096 x 248.130 | channels 10.37 to 11.07 um | the base's |
-| `bpu_bank` | 116.640 x 116.640 | 114.480 x 114.480 | 38.9% | 55.0% |
+| `bpu_bank` | 116.640 x 116.640 | 114.480 x 114.480 | 38.9% | 55.1% |
 | `bpu_index` | 101.088 x 67.500 (3:2) | 98.928 x 65.340 | 52.9% | unchanged |
 
 ## Using the repository
@@ -101,10 +95,9 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 - The base bank's utilization window cannot hold with the outline that the full merge rule needs (review row DR-24): 38.9% as placed against 49 to 51%, listed in `signoff/pending`.
-- The merged hierarchy places 164,137 cells. The full merge rule costs about 15,500 cells a bank where the requirements estimate 2,200, so the merged plan is corrected to 169,960 cells from the measured growth (`make merged-size`).
+- The merged hierarchy places 164,141 cells. The full merge rule costs about 15,500 cells a bank where the requirements estimate 2,200, so the merged plan is corrected to 169,960 cells from the measured growth (`make merged-size`).
 - The bank's handling of an update that arrives while it clears its rows after a reset (lost to the clearing write, credit returned) is stated in the specification but not checked, because no input at the top's ports can make one arrive (review row DR-30). The last cycle of each transfer wait after a reset rests on its derivation, because RTL simulation shows no late synchronizer stage. The other reset details of that row are checked by the bench under `make bench`, by name inside the design, so sign-off's bench runs do not include them.
 - The merged revision's credit proof takes the last-flag result of its queue proof as an assumption and checks one half a task (runs/reset-credits-1, "Merged revision at depth 20").
 - The tops' databases do not repeat byte for byte, because the pin access points are numbered in an order that changes from run to run (most likely the order in which the pin access threads finish). Two builds of each top are equal in DEF, guides and access points by place at every stage (runs/determinism-1). A routed repair pass of the ECO stage can still differ between runs on the same bytes, since the resizer leaves a varying set of untouched nets without wires; the merged top no longer routes such a pass, and the base top's passes came out equal in the one comparison made.
-- Release 1.1 misses the merged hierarchy's flat register skew at SS, 103.4 ps against 100 ps, because its ECO kept the last delay buffer of `u_bank3`'s chain. Main mends it (84.8 ps, runs/top-eco-clock-2), and a release run has still to build it.
-- Partition detailed routing still takes 2,376 to 3,358 s a partition in a release run (runs/routing-time-1). The new density and layer settings cut the router's work by 10 to 24%, and the merged bank's thread count does the rest.
-- The top's clock tree still reads the branch wires across the index unit short when it balances on global routes; the post-route ECO corrects for it (runs/top-eco-clock-1). Its log line counting moved delay buffers undercounted where a late group stayed late (runs/release-6); `26d8635`, after release 1.1, mends the count, which changes no cell.
+- Partition detailed routing takes 2,242 to 3,318 s a partition in a release run (runs/release-7), and the tops' sign-off `drc` 5,575 and 6,238 s, 1.7 times as long as in release run 6 on layouts of the same size. The cause of the slower `drc` was not traced.
+- The top's clock tree still reads the branch wires across the index unit short when it balances on global routes; the post-route ECO corrects for it (runs/top-eco-clock-1).
