@@ -11,7 +11,7 @@ Release 1.2 is signed off. It is built from commit `6a5af67` by release run 7 (r
 
 Release 1.1 was commit `808f3b9` (release run 6). Changed since then:
 
-- The top's post-route ECO lets a partition's clock chain lose its last delay buffer. It keeps a chain's first delay buffer only where the net that feeds the chain spans more than 10 um, as a branch does; a partition's tap net spans 2.5 to 4.8 um (specification, "Clock tree"). The merged hierarchy's flat register skew at SS falls from 103.4 ps to 84.8 ps (runs/top-eco-clock-2, runs/release-7). The base top's ECO makes the same edits as before.
+- The top's post-route ECO lets a partition's clock chain lose its last delay buffer. It keeps a chain's first delay buffer only where the net that feeds the chain spans more than 10 um, as a branch does; a partition's tap net spans under 5 um (specification, "Clock tree"). The merged hierarchy's flat register skew at SS falls from 103.4 ps to 84.8 ps (runs/top-eco-clock-2, runs/release-7). The base top's ECO makes the same edits as before.
 - The ECO's log line that counts delay buffers moved between a branch and its groups no longer undercounts where a late group stays late. No cell changes.
 - Documents: status reads after a core reset, the take-up and threshold of a waiting update pair, `lookup_ready` and the enables, the clock period range for the transfers, clocks stopped outside reset, the crossing of the stale flag, and the built top outline.
 
