@@ -88,9 +88,9 @@ Own checks
    * - insertion and register skew at FF
      - 363.0 ps, 62.1 ps
      - 362.6 ps, 69.5 ps
-   * - partition drop
-     - pass (worst 1.48%, ``u_index`` on VSS)
-     - pass
+   * - partition drop (``make partition-drop``): the top's static drop at each partition's supply pins
+     - 0.90 to 1.31% on VDD, 1.30 to 1.48% on VSS (``u_index``); the script tabulates and compares with no limit
+     - not run: ``make signoff`` runs it on the base top only
    * - ``make merged-frozen``
      -
      - passes at the bank (39,679 supply shapes equal) and the top (194,934)

@@ -2,7 +2,7 @@
 
 Penafiel-BPU holds the weight tables and the trainer of a hashed perceptron branch predictor for one core's front end, in ASAP7 at 800 MHz. Fetch sends one lookup record a cycle and gets sixteen 64-bit weight rows back five cycles later. Retire sends up to four resolved branches a cycle, and the trainer applies saturating updates to the sixteen tables. An AHB-Lite slave gives software the threshold, the enables and the trained and dropped counts. The block is built as a top level (`bpu_top`), one index unit (`bpu_index`) and four copies of a weight bank (`bpu_bank`), with 38 SRAMs in all.
 
-![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](doc/layout.png)
+![bpu_top after detailed routing: four banks along the north edge, the index unit in the south row](runs/img/release-7-top.png)
 
 Release 1.2 is signed off. It is built from commit `6a5af67` by release run 7 (runs/release-7): `make -j6 -O signoff RELEASE=1 SIGNOFF_CORES=4` from a clean checkout with an empty `build/`, both revisions, in 16,663 s (4 h 38 min) from the start on 15 cores, within the five hours set for it, without a stop.
 
